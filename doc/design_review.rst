@@ -1,0 +1,184 @@
+Rusizi-BPR design review
+========================
+
+The plan was reviewed against the requirements before design work began,
+by reading only the requirements and the plan and working concrete cases
+through it. Each fault below was shown with a failing case. The plan was
+then fixed, and the fix and the test or run that covers it are listed here.
+A second reading of the plan added findings S1 to S4.
+
+Test names refer to the runs of the testbench (``+test=NAME``), to the case
+sets of the reference model in ``tests/cases`` and to the runs recorded in
+``runs/``.
+
+Serious findings
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - A candidate at vertical phase 0 streamed 16 rows, so its target
+       reads met the last target writes on the single port of ``u_target``
+       (list 1's centre after list 0's first prediction, and at a swap).
+     - Every candidate streams 23 rows. Each target row is written at
+       least two cycles before its first read, and the candidate that runs
+       during formation takes its target from the formation stage.
+     - Assertion in every ``bpr_sram`` that its two requesters never meet.
+       Case set ``r1_phase0`` (phase 0 at job start and at swaps) in
+       ``+test=directed``.
+   * - R2
+     - The residual at 14-bit scale is 32 times the sample error, so a
+       flat error of 32 levels saturated the 18-bit cost and every
+       candidate tied.
+     - The residual is brought back to sample scale before the transform,
+       each 8x8 SATD is normalised as (sum + 2) >> 2, and the cost saturates
+       at 262,143 with a defined compare at the ceiling.
+     - Case set ``r2_flat`` (flat errors of 31, 32 and 33 levels, a noisy
+       residual, a tie of raw sums) in ``+test=directed``. The ECO revision
+       runs the same set.
+   * - R3
+     - The result cost counted only the refined list's vector bits, so
+       pass caps 3 and 4 gave different costs for the same vectors.
+     - Every cost counts the bits of both lists.
+     - Case set ``r3_passcap`` (one job at pass caps 1 to 4, and converged
+       vectors) in ``+test=directed``.
+   * - R4
+     - The cost carried from the previous pass was not the centre's cost
+       under the new target.
+     - Each pass evaluates its centre again as candidate 0 of the integer
+       step.
+     - Case set ``r4_saturate`` (target extreme at O = 1023, cost at the
+       ceiling) in ``+test=directed``. Cycle count in ``+test=workload``.
+   * - R5
+     - After a core reset alone the core ran the next job on default
+       settings that the ring did not show.
+     - After a core reset the core asks for a snapshot and keeps
+       ``job_ready`` low until it arrives.
+     - ``+test=core_reset`` and ``+test=both_reset``, with a job offered in
+       the first cycle after the reset ends and results checked against the
+       model.
+   * - R6
+     - Ring writes during a settings transfer were lost or torn.
+     - Settings registers are always writable, a write sets a dirty flag,
+       and a snapshot is sent whenever the transfer is idle and the flag is
+       set, so the last write wins.
+     - ``+test=ring_writes`` (back-to-back writes, three writes of LAMBDA
+       within 50 ns, a write in each ring cycle of a core reset) and
+       ``+test=transfer_reset``.
+   * - R7
+     - A clock leaf tuned to 60 ps at the typical corner reads about 92 ps
+       at the slow one, and a 25 fF SRAM clock pin alone breaks 60 ps.
+     - The SDC limits clock-path slew to 60 ps, the tree is built to meet
+       it at the slow corner, and each SRAM clock pin has its own driver.
+     - The clock-slew script on the tree and final databases, at every
+       corner and mode. Not run yet: it follows the clock tree stage.
+   * - R8
+     - An early SRAM clock made of buffer delay shrinks at the fast corner
+       and misses the SRAMs' 50 ps input hold.
+     - The SRAM branch leads by about 120 ps at the slow corner, and one
+       delay cell per SRAM input is budgeted.
+     - Hold into the SRAM pins at the fast corner with derates, after the
+       tree, and sign-off hold in ``func``. Not run yet: it follows the
+       clock tree stage.
+   * - R9
+     - The cell area behind the outline was too small, so the core started
+       at 61% utilization.
+     - The core is sized from the first scan-swapped synthesis at 56%, and
+       the outline is fixed at RTL freeze.
+     - The floorplan check in CI (utilization and outline ratio), and the
+       first synthesis record in ``runs/``.
+
+Minor findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - R10
+     - The cell ceiling of the limits is twice the planned count.
+     - No change. The planned count is an estimate until trial synthesis,
+       the size is steered by ``SAMPLES_PER_CYCLE`` and the area by the
+       outline.
+     - The first synthesis record in ``runs/`` compares the count with
+       50,000.
+   * - R11
+     - The throughput goal allowed 5,200 cycles at S = 8.
+     - The goal is block_cycles / (2600 + 300 x (16 - S)) at most 1, with S
+       printed from the RTL's package.
+     - The goals check on ``+test=workload``.
+   * - R12
+     - The turnaround table was one cycle short.
+     - The next read is at cycle 16, which leaves two cycles for transport.
+     - The step turnaround script on the RTL.
+   * - R13
+     - Two wide buses cross bank ``b``, and only M6 runs east to west over
+       a macro.
+     - Both buses are registered on each side of the stack and routed on
+       M6.
+     - Global route congestion over bank ``b`` in the CI placement run.
+   * - R14
+     - A fill beat written straight into a window SRAM makes the SRAM a port
+       register, 120 ps early.
+     - Every port is registered at the boundary.
+     - Sign-off port skew items.
+   * - R15
+     - Two refinements can move a vector of +2047 outside 12 bits.
+     - Candidate vectors are clamped to the 12-bit range and to the window.
+     - Case set ``r15_range`` in ``+test=directed``.
+   * - R16
+     - The half-half phase of a 0/1023 pattern reaches 33,247, beyond 16
+       bits.
+     - Predictions are stored with the offset of -8192.
+     - Case set ``r16_overshoot`` in ``+test=directed``.
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - The neighbours run at 594 MHz. A job held for one pixel clock cycle
+       was taken twice, fill beats were written twice, and a result could
+       rise and fall between two pixel clock edges.
+     - ``pixel_phase`` marks the pixel clock edges. The fill, job and result
+       ports complete transfers and change their outputs only at those
+       edges.
+     - ``+test=phase``, and every run drives the neighbours at 594 MHz.
+   * - S2
+     - The ring had no ready, so a word sent just after a ring reset, or
+       during one, was lost, and a read waited forever for its reply.
+     - ``ring_in_ready`` and ``ring_out_ready`` were added. The slave holds
+       ``ring_in_ready`` low in reset and keeps each outgoing word until it
+       is taken.
+     - ``+test=ring_reset`` (a word in the first ring cycle after the reset
+       ends, and words for other slaves) and ``+test=random``.
+   * - S3
+     - Jobs and fills carry no tag, so a core reset alone with the fill ahead
+       of the job paired every later job with the wrong window.
+     - The specification requires the cache and motion estimation to restart
+       from the same block together with the core reset.
+     - ``+test=core_reset``, with the fill ahead of the job and in mid-fill.
+   * - S4
+     - After a ring reset alone the ring showed default settings while the
+       core kept the written ones.
+     - A ring reset sets the dirty flag, so the defaults are sent to the
+       core once the transfer is idle.
+     - ``+test=ring_reset``, with a job after the reset and no later write,
+       checked at the default settings.
