@@ -518,8 +518,9 @@ flag. Whenever the transfer to the core is idle and the flag is set, the
 slave clears the flag, copies both registers into a snapshot and sends it to
 the core with a four-phase handshake. Writes during a transfer therefore set
 the flag again, and the last write always reaches the core. SYNC bit 0
-is high while the flag is set or a transfer is in progress, so when you read
-it low, the core holds the values that the ring shows.
+is high while the flag is set, a transfer is in progress or the core holds no
+settings, so when you read it low, the core holds the values that the ring
+shows.
 
 The core takes new settings at the next job that it accepts. A job in
 progress keeps the settings that it started with.
@@ -533,15 +534,17 @@ low.
 
 The core sends its result count back the same way, whenever it changes or
 the slave asks for it after a ring reset. STATUS may lag the result port by
-a few ring cycles.
+a few ring cycles. After a core reset the core sends no count until it has
+received settings, so STATUS keeps the old count until then.
 
 Resets
 ------
 
 Both resets are asynchronous inputs. Each passes a two-stage synchronizer
-in its own clock domain and then acts as a synchronous reset, so it takes
-effect at the second rising edge of its clock after it is asserted, and ends
-at the second or third rising edge after it is released.
+in its own clock domain and then acts as a synchronous reset. The registers
+of that domain clear at the third rising edge of its clock after the reset
+is asserted, and update normally again from the third rising edge after it
+is released.
 
 .. list-table::
    :header-rows: 1
