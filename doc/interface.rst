@@ -344,6 +344,10 @@ the 23 x 23 samples that the filters read inside the 48 x 48 window. The
 range always holds the job vector, so it is never empty. A clamped
 candidate can repeat an earlier one and is evaluated like any other.
 
+Note that the window bound can never bind. A list moves at most 7 quarter
+samples in a pass and is refined in at most two passes, so x0 and y0 stay
+within 9 to 17. The block therefore implements only the 12-bit bound.
+
 Interpolation
 ~~~~~~~~~~~~~
 
@@ -408,12 +412,12 @@ SATD
 ~~~~
 
 Each of the four 8x8 quadrants of e is transformed with the 8x8 Hadamard
-matrix H (entries +1 and -1, in any row order) as C = H e H. Its SATD is
+matrix H (entries +1 and -1, in any row order) as C = H e H^T. Its SATD is
 
     s = (sum of |C[u][v]| over all u, v + 2) >> 2
 
 and the block's SATD is the sum of the four quadrants' s. A flat residual
-of e levels gives 64 x e. The sum is taken without limit; only the cost
+of e levels gives 64 x |e|. The sum is taken without limit; only the cost
 saturates.
 
 Vector-difference bits
