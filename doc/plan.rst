@@ -1,0 +1,359 @@
+Rusizi-BPR implementation plan
+==============================
+
+Rusizi-BPR is built flat, as the single level ``rusizi_bpr``, in ASAP7 at
+1.188 GHz (842 ps). It holds twelve ``fakeram7_64x256`` macros and about
+50,000 cells at the planned size. The ECO revision is a second sign-off
+configuration, ``rusizi_bpr_eco``, on the frozen database. The ports, the
+registers and the arithmetic of every result are specified in *Rusizi-BPR
+interface*, and this plan does not restate them.
+
+Figures that rest on the SRAM's typical-only Liberty view are marked as
+estimates. No figure here is measured yet, and the runs record in ``runs/``
+gives each measurement once the flow reaches it.
+
+Units
+-----
+
+Every unit is one module in its own file under ``rtl/``. You instantiate
+SRAMs, clock gates and synchronizers only through their wrappers.
+
+================== =============================================================
+Module             Contains
+================== =============================================================
+``rusizi_bpr``     Ports, both reset synchronizers, the units and the SRAM wrappers
+``bpr_fill``       Fill port, window bank states, window and original writes
+``bpr_interp``     Window read registers, bank and list select, both filters
+``bpr_residual``   Target formation and residual
+``bpr_satd``       Row Hadamard, transpose array, absolute sum, normalisation
+``bpr_cost``       Vector-difference bits, lambda weighting, compare and select
+``bpr_seq``        Transfer edges, job and result ports, sequencing, addresses
+``bpr_ring``       Ring slave on ``ring_clk`` and its two handshakes to the core
+``bpr_sram``       ``fakeram7_64x256``, asserting that its writer and reader never meet
+``bpr_clock_gate`` ``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en``
+``bpr_sync``       Two flops, with no reset and no logic between them
+================== =============================================================
+
+Memories
+--------
+
+Every macro is a ``fakeram7_64x256`` of 64 words of 256 bits, with one port,
+33.25 x 46.8 um, and its signal and supply pins on M4 along one vertical
+edge. Its view gives a 218 ps clock-to-output and 50 ps of setup and hold on
+every input, at 0.7 V and 25 C only. Sign-off derates it by 10%, so the
+design is timed with 240 ps and 55 ps at every corner (estimates). Samples
+are packed as in the fill beats of *Rusizi-BPR interface* (section "Fill
+port").
+
+============================= ========================================================= ==================================================================
+Instances                     Addresses                                                 Word
+============================= ========================================================= ==================================================================
+``u_win_a_l0_left`` to        Rows 0 to 47 of one list's window, left half (columns 0   24 samples of 10 bits, sample c at bits 10c+9 to 10c, 240 bits used
+``u_win_b_l1_right`` (eight)  to 23) or right half (columns 24 to 47)
+``u_orig``                    Bank ``a``'s block at 0 to 15, bank ``b``'s at 32 to 47   16 samples of 10 bits, as above, 160 bits used
+``u_pred_l0``, ``u_pred_l1``  Four slots of 16 rows, row i of slot s at 16s + i         16 samples of p - 8192 in 16 bits, sample j at bits 16j+15 to 16j
+``u_target``                  Target rows 0 to 15                                       16 samples of T in 16 bits, as above
+============================= ========================================================= ==================================================================
+
+Candidates are written to the refined list's prediction macro, and the fixed
+list's prediction stays in a slot of the other. Three slots of the refined
+list are in use at once: the running best, candidate n until its compare in
+stage 14, and candidate n+1, whose first row (from window row 7) is written
+one cycle after that compare. Candidate n+1 gets a slot of its own so that
+the compare result never feeds a write address. The fourth slot is spare.
+Every pair of requests that can meet on a macro is ordered in *Rusizi-BPR
+interface* (section "Requests that meet").
+
+Pipeline and step loop
+----------------------
+
+At S = 16 one window row enters the filters per cycle, and every candidate
+streams 23 rows (16 plus the 7 that the 8-tap filter needs). The step
+turnaround runs from a step's last window read to the next step's first, and
+a pass boundary counts as a step boundary. Pipelining cannot shorten it,
+because the winner of a step's last candidate steers the next step's
+addresses.
+
+====== ======================================================== ======================
+Cycle  Stage                                                    Region
+====== ======================================================== ======================
+0      Window address register drives the active bank           Beside both stacks
+1      SRAM read data registered near the pins, list select     Interpolation channel
+2      Bank select and integer column shift                     Interpolation channel
+3, 4   Row filter                                               Interpolation channel
+5, 6   Column filter, registered west of bank ``b``             Interpolation channel
+7      Prediction row written to its slot, residual             SATD channel
+8      Row Hadamard                                             SATD channel
+9      Transpose array accumulate                               SATD channel
+10, 11 Absolute values, sum tree and normalisation              SATD channel
+12     Transport to the cost unit                               Street
+13     Cost, SATD plus lambda-weighted bits, saturated          Street
+14     Compare and select, winner register                      Street
+15     Next step's first window address registered              Street
+16     Next step's first window read                            Beside both stacks
+====== ======================================================== ======================
+
+The loop takes 16 of the specification's 18 cycles, which leaves two cycles
+for transport registers that placement may need. In stage 7 the prediction
+row crosses bank ``b`` from the column filter's register on its west side to
+the prediction macro's write pins and the residual register on its east
+side, so the crossing costs no cycle. If the crossing and the residual do
+not fit in one cycle after placement, a transport register is added there
+and takes one of the two spare cycles. Cells are mapped to RVT and LVT first, with SLVT only where a path needs it
+and within 32% of cells. The compare and select on the 18-bit cost and its
+winner register stay in one cycle.
+
+Cycle budget per block
+~~~~~~~~~~~~~~~~~~~~~~
+
+A job with a pass cap of 4 streams list 0's first prediction, then four
+passes of 25 candidates (the centre and three steps of eight). Its twelve
+steps have eleven boundaries.
+
+========================================= ========== ==========
+Term                                      S = 16     S = 8
+========================================= ========== ==========
+List 0's first prediction, 23 rows        23         46
+Passes, 4 x 25 x 23 rows                  2,300      4,600
+Step boundaries, 11 x 18 cycles at most   198        198
+Pipeline drain, about                     15         15
+Total                                     2,536      4,859
+Limit, 2600 + 300 x (16 - S)              2,600      5,000
+Margin                                    64 (2.5%)  141 (2.8%)
+========================================= ========== ==========
+
+With the planned 16-cycle turnaround the totals are 22 cycles lower. Jobs
+are accepted only at transfer edges, so the steady-state interval is an
+even number of cycles, and 4,859 becomes 4,860 at S = 8. The exact figure
+comes from the testbench's workload run (``FIGURE block_cycles``), which the
+sign-off goal holds to the limit in the table.
+
+The demand is a tenth of a 4K60 quadrant's blocks, 3840 x 2160 / 256 x 60 /
+10 = 194,400 blocks a second. At 2,536 cycles the unit serves 468,000 blocks
+a second (2.4 times the demand), and at 4,860 cycles 244,000 (1.26 times). A
+block's fill of 208 beats takes 416 cycles at one beat per pixel clock
+cycle, so the next block's fill completes behind the running job.
+
+``SAMPLES_PER_CYCLE`` (S) in ``bpr_pkg`` sets the samples per cycle through
+the filters and the SATD, and you change the design's size only there. It is
+16 as planned, and 8 is the only other value that divides a row. At 8 each
+row takes two beats, and the sequencer reads the same SRAM word on both. The
+first synthesis decides S, which stays 16 unless 8 comes nearer the planned
+50,000 cells. The limits' cell ceiling of 100,000 is twice the plan because
+synthesis settings alone move the count by half.
+
+Clocks, resets and modes
+------------------------
+
+============ ========== ========== =============================================
+Clock        ``func``   ``shift``  Drives
+============ ========== ========== =============================================
+``core_clk`` 0.842 ns   10 ns      Everything but the ring slave
+``ring_clk`` 10 ns      10 ns      Ring slave, asynchronous to ``core_clk``
+============ ========== ========== =============================================
+
+The 594 MHz pixel clock is not an input. Its phase enters as ``pixel_phase``,
+which ``bpr_seq`` registers to mark the transfer edges of *Rusizi-BPR
+interface* (section "Transfers at the pixel clock"). The fill, job and
+result ports therefore stay on ``core_clk`` with the specification's
+single-cycle budgets, and no multicycle path is declared.
+
+Each asynchronous reset passes a ``bpr_sync`` in its own domain and is then
+the synchronous active-high ``rst`` (or ``ring_rst``), because no ASAP7 scan
+flop has an asynchronous reset. The synchronized reset is an ordinary
+single-cycle net to the control registers, and datapath registers have no
+reset. The snapshot and status words cross between the domains under
+four-phase handshakes whose request and acknowledge pass through
+``bpr_sync``, and each word is held stable until it has been captured.
+
+Mode ``func`` sets ``scan_en`` to 0 by case analysis, and mode ``shift``
+sets it to 1 with both clocks at 10 ns. Scan flops are swapped in and
+stitched by location after placement. Chains 0 to 7 run on ``core_clk`` with
+about 1,270 flops each (10,200 / 8), and chain 8 holds the ring slave's flops
+on ``ring_clk``, so no chain crosses a domain. Every ``bpr_clock_gate`` takes
+``scan_en`` on its test enable, so every gated flop shifts.
+
+Clock tree
+~~~~~~~~~~
+
+The clock enters at the middle of the south edge. The tree is built to meet
+the SDC's 60 ps clock-path slew limit at the slow corner on every pin of the
+tree, because a leaf tuned to 60 ps at the typical corner reads about 92 ps
+at the slow one. Each SRAM clock pin (25 fF) has its own driver, larger than
+a ``BUFx4``, which misses 60 ps on that load alone. Clock wires use M5 and
+M6, which also cross the macros.
+
+The SRAM clock pins sit on their own branch, tapped from the trunk ahead of
+the register leaves. Its lead is made of buffer delay, about 120 ps at the
+slow corner and about 60 ps at the fast corner. SRAM input hold at the fast
+corner sets it (estimates):
+
+* The SRAM needs 55 ps of derated hold plus 8 ps of hold uncertainty, or
+  63 ps after its own edge.
+* With a 60 ps lead the data may change 3 ps after the launching register's
+  edge, which that register's clock-to-output covers. A 50 ps lead at the
+  slow corner shrinks to about 25 ps and leaves about 3,000 inputs short.
+* At the slow corner the address and write paths keep 842 - 120 - 55 - 25 =
+  642 ps, and read data reaches its registers 240 - 120 = 120 ps after the
+  leaf edge.
+
+Up to one hold delay cell per SRAM input is budgeted. The inputs in use are
+8 x 248 + 168 + 3 x 264 = 2,944 (data, address, ``we_in`` and ``ce_in``),
+about 170 um2 as ``HB1xp67_ASAP7_75t_R``.
+
+Floorplan
+---------
+
+The outline is rectangular, 1.3:1 with the long side vertical, at 56%
+starting utilization. The core follows from the cell and macro areas:
+
+* At S = 16, 10,200 scan flops at 0.36 um2 (``SDFHx1_ASAP7_75t_R``) take
+  3,700 um2 and 40,000 gates at about 0.14 um2 add 5,700 um2, so the cells
+  take about 9,400 um2.
+* The macros take 12 x 33.25 x 46.8 = 18,673 um2.
+* The core is (9,400 + 18,673) / 0.56 = 50,100 um2, or 196 x 255 um at 1.3:1.
+
+The channel and street widths round this up to 197 x 256 um (50,432 um2, at
+55.7%). Cells then fill 30% of the 31,759 um2 beside the macros, so distance
+across the stacks limits placement, not density. The first scan-swapped
+synthesis, with taps and clock gates, sets the real cell area, and the
+outline is fixed from it at RTL freeze.
+
+Three stacks of four macros (4 x 46.8 = 187.2 um tall) abut the north edge,
+and the data flows west to east.
+
+============================================ ======== =======================================================================
+Region, west to east                         Width    Contents
+============================================ ======== =======================================================================
+Bank ``a`` stack on the west edge, mirrored  33.25 um ``u_win_a_*``
+(MY) so its pins face east
+Interpolation channel                        52 um    Fill writes under the fill pins, window read select, filters
+Bank ``b`` stack, pins facing west           33.25 um ``u_win_b_*``
+SATD channel                                 45 um    Residual, target formation, Hadamard and transpose array
+Block buffer stack on the east edge, pins    33.25 um ``u_orig``, ``u_pred_l1``, ``u_pred_l0``, ``u_target``, north to south
+facing west
+Street along the south edge, 68.8 um tall    197 um   Cost and sequencer in the middle, job and result registers at the west
+                                                      end, ring slave under the ring pins
+============================================ ======== =======================================================================
+
+The widths add up to 3 x 33.25 + 52 + 45 = 196.75 um and the heights to
+187.2 + 68.8 = 256 um. The first placement's congestion map adjusts them.
+
+====== ============================================ ===== ==================================================
+Edge   Ports                                        Pins  Span
+====== ============================================ ===== ==================================================
+North  ``fill_*``                                   261   Interpolation channel, one pin per 0.2 um on M5
+West   ``job_*``, ``result_*``, ``pixel_phase``     197   Street, one pin per 0.35 um on M4 and M6
+South  ``ring_*``, clocks, resets, ``scan_*``       91    Ring pins west of the clock, scan pins east of it
+====== ============================================ ===== ==================================================
+
+Every port is registered at the boundary by a register under its pin, and
+no port path ends at a macro. A fill input leaves 842 - 340 - 25 = 477 ps
+for its buffer, wire and setup, and a job or result port leaves
+842 - 420 - 25 = 397 ps.
+
+Two wide buses cross bank ``b``, the prediction row (256 bits) and the
+original fill row (160 bits). The macros block M1 to M4, and M5 and M7 run
+north to south, so only M6 can carry them. Each is registered on both sides
+of the stack, with no logic over it. The 416 wires take 14% of the 2,925 M6
+tracks over the 187.2 um stack, before the power straps. The winner returns
+to the address registers through the street. Signals route on M2 to M7, and
+M8 and M9 carry power only.
+
+Power grid
+~~~~~~~~~~
+
+====== ========== ===========================================================
+Layer  Direction  Use
+====== ========== ===========================================================
+M1, M2 Horizontal Rails on every 0.27 um row
+M5     Vertical   Straps, and over each SRAM a macro grid to its M4 supply pins
+M6     Horizontal Straps over the whole core
+M7     Vertical   Sparse straps, which leave M7 free for signals
+M8     Horizontal Straps
+M9     Vertical   Straps under the bumps, which carry the feed points
+====== ========== ===========================================================
+
+The M5 and M6 straps start from the kit's widths (0.12 and 0.288 um) and
+pitch (5.4 um). Vias use the multi-cut classes on V3 to V6 and 0.046 um and
+0.057 um cut spacing on V7 and V8. M8 and M9 straps stay within 2 um wide,
+with two cuts above 1.805 um.
+
+The supplies come straight from the encoder die's bumps above the block.
+Each rail's bumps are 50 um apart, about 4 x 5 = 20 over the core, and each
+is modelled as a feed point on an M9 strap of its rail under its 16 um pad.
+The block's own M9 straps take the bumps, so no die-level grid adds drop in
+series with the block's, and the whole budget below is the block's share.
+
+Static drop must stay within 2% of the supply on each rail. Sign-off's power
+analysis runs at the typical corner, so the bar is 14 mV at 0.7 V. The load
+is the power of the testbench's workload run on the final netlist, plus
+3 mW per SRAM, 36 mW for the twelve, which alone draw 51 mA.
+
+ECO readiness
+-------------
+
+The ECO adds an equal-cost tie-break to the compare, about 60 gates and five
+flops, and may add or move at most 400 instances. The base revision keeps
+these margins for it:
+
+* The compare-and-select path keeps 15% of the period as slack at the slow
+  corner, 0.15 x 842 = 126 ps.
+* Room is left for new cells within 10 um of the compare cells.
+* The winner register's clock leaf can take five more sinks within the 60 ps
+  slew limit at the slow corner, and the scan chain is ordered by location
+  there, so the new flops join that leaf and chain.
+
+The clock tree, the power grid and untouched cells stay frozen. The ECO is a
+script on the frozen database, with its RTL and test changes as patches in
+``eco/``.
+
+Verification
+------------
+
+The reference model ``model/bpr_model.py`` implements *Rusizi-BPR
+interface* bit for bit and generates the case sets in ``tests/cases``. The
+self-checking testbench ``tb/bpr_tb.sv`` is written from the specification,
+apart from the RTL. It drives the neighbours at 594 MHz and checks every
+result against the model. You select a run with ``+test=NAME``. Every run
+has a watchdog and must finish within 40 seconds, and the workload run
+prints ``FIGURE block_cycles`` and ``FIGURE samples_per_cycle`` and gives
+the activity for the power analysis.
+
+================== ==========================================================
+Run                Exercises
+================== ==========================================================
+``workload``       Back-to-back jobs at pass cap 4 with no stalls
+``directed``       Every case set of the design review
+``random``         Random jobs, settings and back-pressure, seeds 1 and 2
+``core_reset``     Core reset alone in mid-traffic, then a job at once
+``ring_reset``     Ring reset alone, then a word in the first ring cycle
+``both_reset``     Both resets together, from a random state
+``transfer_reset`` Each reset in each cycle of a transfer between the clocks
+``ring_writes``    Back-to-back writes and writes during a transfer
+``phase``          Transfers at both alignments of ``pixel_phase``
+================== ==========================================================
+
+The project's own scripts cover the targets that the sign-off command does
+not measure.
+
+=============================== ============================================ ============
+Script                          Measures                                     Bar
+=============================== ============================================ ============
+Scan shift simulation           A pattern through every chain in ``shift``   Every chain
+Four-state reset simulation     Control outputs after each reset (Icarus)    None unknown
+Clock slew                      Every clock-tree pin, corner and mode        60 ps
+Skew and insertion              Skew, insertion and SRAM branch lead         Reported
+Utilization and outline         Utilization, ratio, keep-outs, pin sides,    56%, 1.3:1
+                                macro orientation, chains, routing layers
+SLVT share                      SLVT cells over all cells                    32% at most
+Step turnaround                 Last window read to the next step's first    18 cycles
+=============================== ============================================ ============
+
+Sign-off is the installed command ``signoff``, which you run as
+``signoff run signoff/rusizi_bpr.toml`` from the repository's root, and
+likewise for the ECO revision, against the specification's limits. CI runs
+it with ``--only lock,design,bench`` and with ``--early`` on the placed
+database. ``make signoff`` rebuilds both revisions from a clean checkout to
+GDS and runs the command and the scripts above. A miss stands in
+``signoff/pending`` with its figure until it closes.
