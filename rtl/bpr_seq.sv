@@ -1,0 +1,562 @@
+// Rusizi-BPR sequencer
+
+module bpr_seq
+  import bpr_pkg::*;
+#(
+  parameter int TAG_WIDTH = 10
+) (
+  input  logic                        clk,
+  input  logic                        rst,
+
+  // pixel clock phase
+  input  logic                        pixel_phase,
+  output logic                        xfer_edge,
+
+  // job port
+  input  logic                        job_valid,
+  output logic                        job_ready,
+  input  logic [95:0]                 job_data,
+
+  // result port
+  output logic                        result_valid,
+  input  logic                        result_ready,
+  output logic [95:0]                 result_data,
+
+  // settings and status
+  input  logic                        settings_valid,
+  input  logic [1:0]                  pass_cap_minus_one,
+  output logic [15:0]                 result_count,
+
+  // window banks
+  input  logic [1:0]                  bank_full,
+  output logic                        job_take,
+  output logic                        job_bank,
+  output logic                        job_release,
+  output logic                        release_bank,
+
+  // window reads
+  output logic [7:0]                  win_rd_req,
+  output logic [5:0]                  win_rd_addr,
+  output logic                        rd_valid,
+  output logic                        rd_bank,
+  output logic                        rd_list,
+  output logic [4:0]                  rd_x0,
+  output logic [1:0]                  rd_px,
+  output logic [1:0]                  rd_py,
+  output logic [BEAT_WIDTH-1:0]       rd_beat,
+  output logic [TAG_WIDTH-1:0]        rd_tag,
+
+  // block buffer reads
+  output logic                        orig_rd_req,
+  output logic [5:0]                  orig_rd_addr,
+  output logic [1:0]                  pred_rd_req,
+  output logic [5:0]                  pred_rd_addr,
+  output logic                        form_list,
+  output logic [3:0]                  form_row,
+  output logic                        target_rd_req,
+  output logic [5:0]                  target_rd_addr,
+
+  // cost unit
+  output logic                        job_load,
+  output logic [4*VECTOR_WIDTH-1:0]   job_predictors,
+  output logic                        cand_load,
+  output logic                        cand_list,
+  output logic [2*VECTOR_WIDTH-1:0]   cand_vector,
+  output logic [2*VECTOR_WIDTH-1:0]   fixed_vector,
+  output logic [3:0]                  cand_index,
+  output logic [1:0]                  cand_slot,
+  output logic                        cand_final,
+  input  logic                        step_done,
+  input  logic [2*VECTOR_WIDTH-1:0]   best_vector,
+  input  logic [1:0]                  best_slot,
+  input  logic [COST_WIDTH-1:0]       best_cost
+);
+
+  localparam int B = BEATS_PER_ROW;
+  localparam int LAST_ROW = STREAM_ROWS - 1;
+  localparam int FIRST_REAL_ROW = FILTER_TAPS - 1;
+  localparam int MARGIN = 13;
+  localparam int V = VECTOR_WIDTH;
+
+  // Cycle of the winner register after a step's last read, and the distance
+  // from a centre's first read to its first formation read.
+  localparam int WINNER_CYCLE = INTERP_LATENCY + SATD_LATENCY + 4;
+  localparam int FORM_DELAY = FIRST_REAL_ROW * B + INTERP_LATENCY - 2;
+  localparam int PASS_GAP = (WINNER_CYCLE + 1 - FORM_DELAY > 1) ? WINNER_CYCLE + 1 - FORM_DELAY : 1;
+  localparam int DELAY = INTERP_LATENCY - 1;
+
+  // tag fields, as bpr_residual unpacks them
+  localparam int TAG_ROW = 0;
+  localparam int TAG_SLOT = 4;
+  localparam int TAG_LIST = 6;
+  localparam int TAG_DIRECT = 7;
+  localparam int TAG_RESIDUAL = 8;
+  localparam int TAG_REAL = 9;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    SETUP,
+    RUN,
+    STEP_WAIT,
+    PASS_WAIT,
+    END_WAIT,
+    DONE
+  } state_t;
+
+  typedef logic signed [V-1:0] component_t;
+  typedef logic signed [V:0] wide_t;
+
+  localparam wide_t VECTOR_LOW = wide_t'(-(2 ** (V - 1)));
+  localparam wide_t VECTOR_HIGH = wide_t'(2 ** (V - 1) - 1);
+
+  // Offset of candidate index along one axis, in quarter samples
+  function automatic logic signed [3:0] step_offset(input logic [3:0] index, input logic [1:0] step,
+                                                    input logic vertical);
+    logic signed [3:0] size;
+    logic minus;
+    logic plus;
+    size = 4'sd4 >>> step;
+    if (vertical) begin
+      minus = index == 4'd1 || index == 4'd2 || index == 4'd3;
+      plus = index == 4'd6 || index == 4'd7 || index == 4'd8;
+    end else begin
+      minus = index == 4'd1 || index == 4'd4 || index == 4'd6;
+      plus = index == 4'd3 || index == 4'd5 || index == 4'd8;
+    end
+    if (minus) begin
+      return -size;
+    end
+    if (plus) begin
+      return size;
+    end
+    return 4'sd0;
+  endfunction
+
+  // Lowest prediction slot that neither of two others holds
+  function automatic logic [1:0] free_slot(input logic [1:0] first, input logic [1:0] second);
+    logic [1:0] slot;
+    slot = 2'd3;
+    for (int s = 3; s >= 0; s--) begin
+      if (2'(s) != first && 2'(s) != second) begin
+        slot = 2'(s);
+      end
+    end
+    return slot;
+  endfunction
+
+  // port registers
+  logic phase_q;
+  logic job_valid_q;
+  logic [95:0] job_data_q;
+  logic result_ready_q;
+  logic accept;
+  logic taken;
+  logic result_load;
+  logic idle_after;
+
+  // job state
+  state_t state;
+  logic next_bank_q;
+  logic run_bank_q;
+  logic [1:0] pass_last_q;
+  logic [2*V-1:0] cur_vec_q [2];
+  component_t low_q [2][2];
+  component_t high_q [2][2];
+  logic [6:0] base_q [2][2];
+  logic [1:0] form_slot_q;
+  logic pend_pass_end_q;
+  logic pend_list_q;
+  logic [4:0] gap_q;
+
+  // stream state
+  logic init_q;
+  logic list_q;
+  logic [1:0] pass_q;
+  logic [1:0] step_q;
+  logic [3:0] index_q;
+  logic [4:0] row_q;
+  logic [1:0] slot_q;
+  logic [2*V-1:0] centre_q;
+  logic [2*V-1:0] cand_vec_q;
+  logic last_beat;
+  logic last_read;
+  logic real_row;
+
+  // next stream
+  logic load;
+  logic load_new_pass;
+  logic load_new_step;
+  logic load_list;
+  logic [2*V-1:0] load_centre;
+  logic [3:0] load_index;
+  logic [1:0] load_step;
+  logic [2*V-1:0] load_vector;
+  logic [4:0] load_origin [2];
+
+  // formation and target read schedule
+  logic tgt_req_d [1:DELAY];
+  logic [1:0] form_req_d [1:DELAY];
+  logic [3:0] row_d [1:DELAY];
+
+  // Register the port inputs on every edge
+  always_ff @(posedge clk) begin
+    phase_q <= pixel_phase;
+    job_valid_q <= job_valid;
+    job_data_q <= job_data;
+    result_ready_q <= result_ready;
+  end
+
+  assign xfer_edge = phase_q;
+
+  // Job handshake at transfer edges
+  assign accept = xfer_edge && job_ready && job_valid_q;
+  assign result_load = state == DONE && xfer_edge && (!result_valid || result_ready_q);
+  assign idle_after = (state == IDLE && !accept) || result_load;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      job_ready <= 1'b0;
+    end else if (xfer_edge) begin
+      job_ready <= idle_after && settings_valid && bank_full[next_bank_q];
+    end
+  end
+
+  assign job_take = accept;
+  assign job_bank = next_bank_q;
+  assign job_load = accept;
+  assign job_predictors = job_data_q[95:48];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_bank_q <= 1'b0;
+    end else if (accept) begin
+      next_bank_q <= !next_bank_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      run_bank_q <= next_bank_q;
+      pass_last_q <= pass_cap_minus_one;
+    end
+  end
+
+  // Result handshake at transfer edges
+  assign taken = xfer_edge && result_valid && result_ready_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      result_valid <= 1'b0;
+      result_count <= 16'd0;
+    end else begin
+      if (result_load) begin
+        result_valid <= 1'b1;
+      end else if (taken) begin
+        result_valid <= 1'b0;
+      end
+      if (taken) begin
+        result_count <= result_count + 16'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_load) begin
+      result_data <= {30'd0, best_cost, cur_vec_q[1], cur_vec_q[0]};
+    end
+  end
+
+  // Track the stream position
+  assign last_beat = rd_beat == BEAT_WIDTH'(B - 1);
+  assign last_read = rd_valid && last_beat && row_q == 5'(LAST_ROW);
+  assign real_row = row_q >= 5'(FIRST_REAL_ROW);
+
+  // Choose the stream that follows
+  always_comb begin
+    load_new_pass = 1'b0;
+    load_new_step = 1'b0;
+    load = 1'b0;
+    case (state)
+      RUN: begin
+        if (last_read) begin
+          if (init_q) begin
+            load_new_pass = 1'b1;
+          end else if (index_q != 4'd8) begin
+            load = 1'b1;
+          end else if (step_q == 2'd2 && pass_q != pass_last_q && PASS_GAP == 1) begin
+            load_new_pass = 1'b1;
+          end
+        end
+      end
+      STEP_WAIT: begin
+        load_new_step = step_done;
+      end
+      PASS_WAIT: begin
+        load_new_pass = gap_q == 5'd0;
+      end
+      default: begin
+      end
+    endcase
+    load = load || load_new_pass || load_new_step;
+  end
+
+  assign load_list = load_new_pass ? !list_q : list_q;
+
+  always_comb begin
+    if (load_new_pass) begin
+      load_centre = cur_vec_q[!list_q];
+      load_index = 4'd0;
+      load_step = 2'd0;
+    end else if (load_new_step) begin
+      load_centre = best_vector;
+      load_index = 4'd1;
+      load_step = step_q + 2'd1;
+    end else begin
+      load_centre = centre_q;
+      load_index = index_q + 4'd1;
+      load_step = step_q;
+    end
+  end
+
+  // Offset, clamp and place the candidate in the window
+  for (genvar axis = 0; axis < 2; axis++) begin : g_axis
+    wide_t wanted;
+    component_t clamped;
+    assign wanted = wide_t'(component_t'(load_centre[axis*V +: V])) + wide_t'(step_offset(load_index, load_step, axis == 1));
+    always_comb begin
+      if (wanted < wide_t'(low_q[load_list][axis])) begin
+        clamped = low_q[load_list][axis];
+      end else if (wanted > wide_t'(high_q[load_list][axis])) begin
+        clamped = high_q[load_list][axis];
+      end else begin
+        clamped = component_t'(wanted);
+      end
+    end
+    assign load_vector[axis*V +: V] = clamped;
+    assign load_origin[axis] = 5'((clamped[6:0] - base_q[load_list][axis]) >> 2);
+  end
+
+  // Set the clamp range and window base of both lists at job start
+  for (genvar list = 0; list < 2; list++) begin : g_list
+    for (genvar axis = 0; axis < 2; axis++) begin : g_axis
+      wide_t floor4;
+      wide_t window_low;
+      wide_t window_high;
+      assign floor4 = wide_t'(component_t'(cur_vec_q[list][axis*V +: V])) >>> 2 <<< 2;
+      assign window_low = floor4 - wide_t'(4 * MARGIN);
+      assign window_high = floor4 + wide_t'(4 * MARGIN - 1);
+      always_ff @(posedge clk) begin
+        if (state == SETUP) begin
+          low_q[list][axis] <= window_low < VECTOR_LOW ? component_t'(VECTOR_LOW) : component_t'(window_low);
+          high_q[list][axis] <= window_high > VECTOR_HIGH ? component_t'(VECTOR_HIGH) : component_t'(window_high);
+          base_q[list][axis] <= window_low[6:0];
+        end
+      end
+    end
+  end
+
+  // Step through jobs, passes and steps
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= IDLE;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (accept) begin
+            state <= SETUP;
+          end
+        end
+        SETUP: begin
+          state <= RUN;
+        end
+        RUN: begin
+          if (last_read && !load) begin
+            if (step_q != 2'd2) begin
+              state <= STEP_WAIT;
+            end else if (pass_q != pass_last_q) begin
+              state <= PASS_WAIT;
+            end else begin
+              state <= END_WAIT;
+            end
+          end
+        end
+        STEP_WAIT: begin
+          if (step_done) begin
+            state <= RUN;
+          end
+        end
+        PASS_WAIT: begin
+          if (gap_q == 5'd0) begin
+            state <= RUN;
+          end
+        end
+        END_WAIT: begin
+          if (step_done) begin
+            state <= DONE;
+          end
+        end
+        DONE: begin
+          if (result_load) begin
+            state <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == RUN && last_read) begin
+      gap_q <= 5'(PASS_GAP - 2);
+    end else if (state == PASS_WAIT) begin
+      gap_q <= gap_q - 5'd1;
+    end
+  end
+
+  // Keep both lists' vectors, and the fixed slot for formation
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      cur_vec_q[0] <= job_data_q[2*V-1:0];
+      cur_vec_q[1] <= job_data_q[4*V-1:2*V];
+    end else if (step_done && pend_pass_end_q) begin
+      cur_vec_q[pend_list_q] <= best_vector;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == SETUP) begin
+      form_slot_q <= 2'd0;
+    end else if (step_done && pend_pass_end_q) begin
+      form_slot_q <= best_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (last_read && index_q == 4'd8) begin
+      pend_pass_end_q <= step_q == 2'd2;
+      pend_list_q <= list_q;
+    end
+  end
+
+  // Stream the window rows
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rd_valid <= 1'b0;
+      win_rd_req <= 8'd0;
+    end else if (state == SETUP) begin
+      rd_valid <= 1'b1;
+      win_rd_req <= {6'd0, 2'b11} << (4 * 32'(run_bank_q));
+    end else if (load) begin
+      rd_valid <= 1'b1;
+      win_rd_req <= {6'd0, 2'b11} << (4 * 32'(run_bank_q) + 2 * 32'(load_list));
+    end else if (last_read) begin
+      rd_valid <= 1'b0;
+      win_rd_req <= 8'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == SETUP) begin
+      init_q <= 1'b1;
+      list_q <= 1'b0;
+      pass_q <= 2'd0;
+      step_q <= 2'd0;
+      index_q <= 4'd0;
+      slot_q <= 2'd0;
+      rd_x0 <= 5'(MARGIN);
+      rd_px <= cur_vec_q[0][1:0];
+      rd_py <= cur_vec_q[0][V+1:V];
+      win_rd_addr <= 6'(MARGIN);
+      rd_beat <= '0;
+      row_q <= 5'd0;
+    end else if (load) begin
+      init_q <= 1'b0;
+      list_q <= load_list;
+      if (load_new_pass && !init_q) begin
+        pass_q <= pass_q + 2'd1;
+      end
+      step_q <= load_step;
+      index_q <= load_index;
+      slot_q <= free_slot(best_slot, slot_q);
+      centre_q <= load_centre;
+      cand_vec_q <= load_vector;
+      rd_x0 <= load_origin[0];
+      rd_px <= load_vector[1:0];
+      rd_py <= load_vector[V+1:V];
+      win_rd_addr <= 6'(load_origin[1]);
+      rd_beat <= '0;
+      row_q <= 5'd0;
+    end else if (rd_valid) begin
+      if (last_beat) begin
+        rd_beat <= '0;
+        row_q <= row_q + 5'd1;
+        win_rd_addr <= win_rd_addr + 6'd1;
+      end else begin
+        rd_beat <= rd_beat + BEAT_WIDTH'(1);
+      end
+    end
+  end
+
+  assign rd_bank = run_bank_q;
+  assign rd_list = list_q;
+
+  always_comb begin
+    rd_tag = '0;
+    rd_tag[TAG_ROW +: 4] = 4'(row_q - 5'(FIRST_REAL_ROW));
+    rd_tag[TAG_SLOT +: 2] = slot_q;
+    rd_tag[TAG_LIST] = list_q;
+    rd_tag[TAG_DIRECT] = index_q == 4'd0;
+    rd_tag[TAG_RESIDUAL] = !init_q;
+    rd_tag[TAG_REAL] = real_row;
+  end
+
+  // Hand each candidate to the cost unit at its last read
+  assign cand_load = last_read && !init_q;
+  assign cand_list = list_q;
+  assign cand_vector = cand_vec_q;
+  assign fixed_vector = cur_vec_q[!list_q];
+  assign cand_index = index_q;
+  assign cand_slot = slot_q;
+  assign cand_final = index_q == 4'd8;
+
+  // Release the bank at the job's last window read
+  assign job_release = state == RUN && last_read && !load && step_q == 2'd2 && pass_q == pass_last_q;
+  assign release_bank = run_bank_q;
+
+  // Schedule formation and target reads behind the window reads
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int k = 1; k <= DELAY; k++) begin
+        tgt_req_d[k] <= 1'b0;
+        form_req_d[k] <= 2'b00;
+      end
+    end else begin
+      tgt_req_d[1] <= rd_valid && real_row && !init_q && index_q != 4'd0;
+      form_req_d[1][0] <= rd_valid && real_row && !init_q && index_q == 4'd0 && rd_beat == '0 && list_q;
+      form_req_d[1][1] <= rd_valid && real_row && !init_q && index_q == 4'd0 && rd_beat == '0 && !list_q;
+      for (int k = 2; k <= DELAY; k++) begin
+        tgt_req_d[k] <= tgt_req_d[k-1];
+        form_req_d[k] <= form_req_d[k-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    row_d[1] <= 4'(row_q - 5'(FIRST_REAL_ROW));
+    for (int k = 2; k <= DELAY; k++) begin
+      row_d[k] <= row_d[k-1];
+    end
+  end
+
+  assign target_rd_req = tgt_req_d[DELAY];
+  assign target_rd_addr = {2'b00, row_d[DELAY]};
+  assign pred_rd_req = form_req_d[DELAY-1];
+  assign pred_rd_addr = {form_slot_q, row_d[DELAY-1]};
+  assign orig_rd_req = |form_req_d[DELAY-1];
+  assign orig_rd_addr = {run_bank_q, 1'b0, row_d[DELAY-1]};
+  assign form_list = form_req_d[DELAY-1][1];
+  assign form_row = row_d[DELAY-1];
+
+endmodule
