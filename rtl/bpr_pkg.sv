@@ -28,6 +28,41 @@ package bpr_pkg;
   localparam int INTERP_LATENCY = 7;
   localparam int SATD_LATENCY = 4;
 
+  // carry-save adder trees
+  localparam int CSA_ROWS = 128;
+  localparam int CSA_WIDTH = 24;
+  typedef logic [CSA_ROWS-1:0][CSA_WIDTH-1:0] csa_rows_t;
+
+  // Reduce rows 0 to count-1 to the first target rows with full adders, level by level
+  function automatic csa_rows_t carry_save(input csa_rows_t rows, input int count, input int target);
+    csa_rows_t level;
+    csa_rows_t next;
+    int size;
+    int groups;
+    int index;
+    level = rows;
+    size = count;
+    while (size > target) begin
+      groups = size / 3;
+      if (groups > size - target) begin
+        groups = size - target;
+      end
+      next = '0;
+      for (int group = 0; group < groups; group++) begin
+        next[2*group] = level[3*group] ^ level[3*group+1] ^ level[3*group+2];
+        next[2*group+1] = ((level[3*group] & level[3*group+1]) | (level[3*group] & level[3*group+2]) | (level[3*group+1] & level[3*group+2])) << 1;
+      end
+      index = 2 * groups;
+      for (int row = 3 * groups; row < size; row++) begin
+        next[index] = level[row];
+        index++;
+      end
+      level = next;
+      size = index;
+    end
+    return level;
+  endfunction
+
   // HEVC luma taps, row = phase
   function automatic int tap(input int phase, input int index);
     int taps [4][8];

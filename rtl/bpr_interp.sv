@@ -1,0 +1,317 @@
+// Rusizi-BPR interpolation filters
+
+module bpr_interp
+  import bpr_pkg::*;
+#(
+  parameter int TAG_WIDTH = 1
+) (
+  input  logic                                      clk,
+  input  logic                                      rst,
+  input  logic                                      scan_en,
+  input  logic                                      rd_valid,
+  input  logic                                      rd_bank,
+  input  logic                                      rd_list,
+  input  logic [4:0]                                rd_x0,
+  input  logic [1:0]                                rd_px,
+  input  logic [1:0]                                rd_py,
+  input  logic [BEAT_WIDTH-1:0]                     rd_beat,
+  input  logic [TAG_WIDTH-1:0]                      rd_tag,
+  input  logic [8*256-1:0]                          win_rd_data,
+  output logic                                      pred_valid,
+  output logic [BEAT_WIDTH-1:0]                     pred_beat,
+  output logic [SAMPLES_PER_CYCLE*PRED_WIDTH-1:0]   pred_samples,
+  output logic [TAG_WIDTH-1:0]                      pred_tag
+);
+
+  localparam int S = SAMPLES_PER_CYCLE;
+  localparam int ROW_INPUTS = S + FILTER_TAPS - 1;
+  localparam int DELAY_ROWS = FILTER_TAPS - 1;
+  localparam int STACK_WIDTH = 2 * HALF_WIDTH * SAMPLE_WIDTH;
+  localparam int OFFSET_WIDTH = 6;
+  localparam int T_WIDTH = 16;
+  localparam int ROW_SUM_WIDTH = 18;
+  localparam int COLUMN_SUM_WIDTH = 23;
+  localparam int COLUMN_SHIFT = 6;
+
+  // Signed power-of-two digits of the taps by phase, one adder tree row per slot
+  localparam int SLOTS = 16;
+  localparam int SLOT_TAP [SLOTS] = '{0, 1, 2, 2, 2, 3, 3, 3, 4, 4, 4, 5, 5, 5, 6, 7};
+  localparam int SLOT_DIGIT [SLOTS][4] = '{
+    '{0, -1, -1, 0},
+    '{0, 4, 4, 1},
+    '{0, -8, -8, -4},
+    '{0, -2, -2, -1},
+    '{0, 0, -1, 0},
+    '{64, 64, 32, 16},
+    '{0, -4, 8, 1},
+    '{0, -2, 0, 0},
+    '{0, 16, 32, 64},
+    '{0, 1, 8, -4},
+    '{0, 0, 0, -2},
+    '{0, -4, -8, -8},
+    '{0, -1, -2, -2},
+    '{0, 0, -1, 0},
+    '{0, 1, 4, 4},
+    '{0, 0, -1, -1}
+  };
+
+  function automatic int digit_shift(input int digit);
+    int magnitude;
+    int shift;
+    magnitude = digit < 0 ? -digit : digit;
+    shift = 0;
+    while (magnitude > 1) begin
+      magnitude = magnitude / 2;
+      shift++;
+    end
+    return shift;
+  endfunction
+
+  function automatic int negative_weight(input logic [1:0] phase);
+    int weight;
+    weight = 0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (SLOT_DIGIT[slot][phase] < 0) begin
+        weight += -SLOT_DIGIT[slot][phase];
+      end
+    end
+    return weight;
+  endfunction
+
+  localparam int NEGATIVE_WEIGHT [4] = '{negative_weight(0), negative_weight(1), negative_weight(2), negative_weight(3)};
+
+  // An operand u stands for u - bias and a negative digit takes the complement mask - u,
+  // so that every row is non-negative. One constant row per phase restores the sum.
+  function automatic csa_rows_t filter_rows(input logic [FILTER_TAPS-1:0][15:0] operand, input int mask, input int bias, input logic [3:0] phase);
+    csa_rows_t rows;
+    logic [CSA_WIDTH-1:0] term;
+    rows = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int index = 0; index < 4; index++) begin
+        if (SLOT_DIGIT[slot][index] < 0) begin
+          term = CSA_WIDTH'(operand[SLOT_TAP[slot]] ^ 16'(mask)) << digit_shift(SLOT_DIGIT[slot][index]);
+          rows[slot] |= {CSA_WIDTH{phase[index]}} & term;
+        end else if (SLOT_DIGIT[slot][index] > 0) begin
+          term = CSA_WIDTH'(operand[SLOT_TAP[slot]]) << digit_shift(SLOT_DIGIT[slot][index]);
+          rows[slot] |= {CSA_WIDTH{phase[index]}} & term;
+        end
+      end
+    end
+    for (int index = 0; index < 4; index++) begin
+      rows[SLOTS] |= {CSA_WIDTH{phase[index]}} & CSA_WIDTH'(-64 * bias - mask * NEGATIVE_WEIGHT[index]);
+    end
+    return rows;
+  endfunction
+
+  // Valid, beat and tag through every stage, index n for stage n + 1
+  logic [INTERP_LATENCY-1:0]                     valid_pipe;
+  logic [INTERP_LATENCY-1:0][BEAT_WIDTH-1:0]     beat_pipe;
+  logic [INTERP_LATENCY-1:0][TAG_WIDTH-1:0]      tag_pipe;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_pipe <= '0;
+    end else begin
+      valid_pipe <= {valid_pipe[INTERP_LATENCY-2:0], rd_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_pipe <= {beat_pipe[INTERP_LATENCY-2:0], rd_beat};
+    tag_pipe <= {tag_pipe[INTERP_LATENCY-2:0], rd_tag};
+  end
+
+  assign pred_valid = valid_pipe[INTERP_LATENCY-1];
+  assign pred_beat = beat_pipe[INTERP_LATENCY-1];
+  assign pred_tag = tag_pipe[INTERP_LATENCY-1];
+
+  // Stage 1: window SRAMs being read
+  logic                          s1_bank;
+  logic                          s1_list;
+  logic [4:0]                    s1_x0;
+  logic [1:0]                    s1_px;
+  logic [1:0]                    s1_py;
+
+  always_ff @(posedge clk) begin
+    s1_bank <= rd_bank;
+    s1_list <= rd_list;
+    s1_x0 <= rd_x0;
+    s1_px <= rd_px;
+    s1_py <= rd_py;
+  end
+
+  // Select the list inside each bank stack
+  logic [1:0][STACK_WIDTH-1:0]   stack_row;
+
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int half = 0; half < 2; half++) begin
+        if (s1_list) begin
+          stack_row[bank][half*STACK_WIDTH/2 +: STACK_WIDTH/2] = win_rd_data[256*(bank*4 + 2 + half) +: STACK_WIDTH/2];
+        end else begin
+          stack_row[bank][half*STACK_WIDTH/2 +: STACK_WIDTH/2] = win_rd_data[256*(bank*4 + half) +: STACK_WIDTH/2];
+        end
+      end
+    end
+  end
+
+  // Add the beat's column offset
+  logic [OFFSET_WIDTH-1:0]       column_offset;
+
+  assign column_offset = OFFSET_WIDTH'(s1_x0) + OFFSET_WIDTH'(BEATS_PER_ROW > 1 ? 32'(beat_pipe[0]) * S : 0);
+
+  // Stage 2: SRAM data registered near the pins
+  logic [1:0][STACK_WIDTH-1:0]   s2_stack_row;
+  logic                          s2_bank;
+  logic [OFFSET_WIDTH-1:0]       s2_offset;
+  logic [1:0]                    s2_px;
+  logic [1:0]                    s2_py;
+
+  always_ff @(posedge clk) begin
+    s2_stack_row <= stack_row;
+    s2_bank <= s1_bank;
+    s2_offset <= column_offset;
+    s2_px <= s1_px;
+    s2_py <= s1_py;
+  end
+
+  // Select the bank and shift the columns into place
+  logic [STACK_WIDTH-1:0]        shifted_row;
+
+  always_comb begin
+    shifted_row = s2_stack_row[s2_bank];
+    for (int bit_index = 0; bit_index < OFFSET_WIDTH; bit_index++) begin
+      if (s2_offset[bit_index]) begin
+        shifted_row = shifted_row >> (SAMPLE_WIDTH << bit_index);
+      end
+    end
+  end
+
+  // Stage 3: row filter inputs
+  logic [ROW_INPUTS-1:0][SAMPLE_WIDTH-1:0]   s3_samples;
+  logic [3:0]                                s3_px_select;
+  logic [1:0]                                s3_py;
+
+  always_ff @(posedge clk) begin
+    s3_samples <= shifted_row[ROW_INPUTS*SAMPLE_WIDTH-1:0];
+    s3_px_select <= 4'b0001 << s2_px;
+    s3_py <= s2_py;
+  end
+
+  // Reduce the row filter products to two rows
+  logic [S-1:0][1:0][ROW_SUM_WIDTH-1:0]      row_partial;
+
+  for (genvar column = 0; column < S; column++) begin : g_row_filter
+    logic [FILTER_TAPS-1:0][15:0] operand;
+    csa_rows_t reduced;
+
+    for (genvar k = 0; k < FILTER_TAPS; k++) begin : g_operand
+      assign operand[k] = 16'(s3_samples[column+k]);
+    end
+
+    assign reduced = carry_save(filter_rows(operand, 1023, 0, s3_px_select), SLOTS + 1, 2);
+    assign row_partial[column][0] = reduced[0][ROW_SUM_WIDTH-1:0];
+    assign row_partial[column][1] = reduced[1][ROW_SUM_WIDTH-1:0];
+  end
+
+  // Stage 4: row filter partial sums
+  logic [S-1:0][1:0][ROW_SUM_WIDTH-1:0]      s4_row_partial;
+  logic [3:0]                                s4_py_select;
+
+  always_ff @(posedge clk) begin
+    s4_row_partial <= row_partial;
+    s4_py_select <= 4'b0001 << s3_py;
+  end
+
+  // Add and scale t, kept with its sign bit inverted as the column filter wants it
+  logic [S-1:0][T_WIDTH-1:0]                 t_biased;
+
+  always_comb begin
+    logic [ROW_SUM_WIDTH-1:0] row_sum;
+    for (int column = 0; column < S; column++) begin
+      row_sum = s4_row_partial[column][0] + s4_row_partial[column][1];
+      t_biased[column] = {~row_sum[ROW_SUM_WIDTH-1], row_sum[ROW_SUM_WIDTH-2:2]};
+    end
+  end
+
+  // Stage 5: filtered row
+  logic [S-1:0][T_WIDTH-1:0]                 s5_t_biased;
+  logic [3:0]                                s5_py_select;
+
+  always_ff @(posedge clk) begin
+    s5_t_biased <= t_biased;
+    s5_py_select <= s4_py_select;
+  end
+
+  // Delay line of the seven rows before, one group of columns per beat
+  logic [BEATS_PER_ROW-1:0][DELAY_ROWS-1:0][S-1:0][T_WIDTH-1:0] delay_line;
+  logic [DELAY_ROWS-1:0][S-1:0][T_WIDTH-1:0]                    delay_taps;
+
+  for (genvar group = 0; group < BEATS_PER_ROW; group++) begin : g_delay
+    logic                                      line_enable;
+    logic                                      line_clk;
+    logic [DELAY_ROWS-1:0][S-1:0][T_WIDTH-1:0] line;
+
+    assign line_enable = valid_pipe[4] && (BEATS_PER_ROW == 1 || 32'(beat_pipe[4]) == group);
+
+    bpr_clock_gate u_line_gate (
+      .clk       (clk),
+      .enable    (line_enable),
+      .scan_en   (scan_en),
+      .gated_clk (line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
+      line <= {line[DELAY_ROWS-2:0], s5_t_biased};
+    end
+
+    assign delay_line[group] = line;
+  end
+
+  if (BEATS_PER_ROW == 1) begin : g_taps_single
+    assign delay_taps = delay_line[0];
+  end else begin : g_taps_beat
+    assign delay_taps = delay_line[beat_pipe[4]];
+  end
+
+  // Reduce the column filter products to two rows
+  logic [S-1:0][1:0][COLUMN_SUM_WIDTH-1:0]   column_partial;
+
+  for (genvar column = 0; column < S; column++) begin : g_column_filter
+    logic [FILTER_TAPS-1:0][15:0] operand;
+    csa_rows_t reduced;
+
+    for (genvar k = 0; k < DELAY_ROWS; k++) begin : g_operand
+      assign operand[k] = delay_taps[DELAY_ROWS-1-k][column];
+    end
+
+    assign operand[DELAY_ROWS] = s5_t_biased[column];
+    assign reduced = carry_save(filter_rows(operand, 65535, 32768, s5_py_select), SLOTS + 1, 2);
+    assign column_partial[column][0] = reduced[0][COLUMN_SUM_WIDTH-1:0];
+    assign column_partial[column][1] = reduced[1][COLUMN_SUM_WIDTH-1:0];
+  end
+
+  // Stage 6: column filter partial sums
+  logic [S-1:0][1:0][COLUMN_SUM_WIDTH-1:0]   s6_column_partial;
+
+  always_ff @(posedge clk) begin
+    s6_column_partial <= column_partial;
+  end
+
+  // Add and scale p
+  logic [S-1:0][PRED_WIDTH-1:0]              prediction;
+
+  always_comb begin
+    logic [COLUMN_SUM_WIDTH-1:0] column_sum;
+    for (int column = 0; column < S; column++) begin
+      column_sum = s6_column_partial[column][0] + s6_column_partial[column][1];
+      prediction[column] = column_sum[COLUMN_SUM_WIDTH-1:COLUMN_SHIFT];
+    end
+  end
+
+  // Stage 7: prediction row
+  always_ff @(posedge clk) begin
+    pred_samples <= prediction;
+  end
+
+endmodule
