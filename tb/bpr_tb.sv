@@ -130,6 +130,20 @@ module bpr_tb;
     end
   endtask
 
+  // seeded generator, so that a run repeats whatever the simulator does with $urandom
+  logic [31:0] random_state;
+
+  function automatic logic [31:0] random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(random_word() % 32'(high - low + 1));
+  endfunction
+
   task automatic phase(input string name);
     $display("[%0d] phase: %s", core_cycle, name);
   endtask
@@ -391,7 +405,7 @@ module bpr_tb;
 
     case (result_mode)
       STEADY: result_ready <= 1'b1;
-      RANDOM: result_ready <= $urandom_range(99) >= stall_percent;
+      RANDOM: result_ready <= random_range(0, 99) >= stall_percent;
       SINGLE: result_ready <= result_valid && !result_ready;
       default: result_ready <= 1'b0;
     endcase
@@ -401,6 +415,10 @@ module bpr_tb;
   task automatic drive_jobs();
     bit offer;
     if (job_valid && job_ready) begin
+      if (fill_pos <= job_pos) begin
+        report_error($sformatf("job %0d accepted before the last beat of its fill (beat %0d of block %0d taken so far)",
+                               job_pos, fill_beat, fill_pos));
+      end
       last_core_transfer = core_cycle;
       job_accept_cycle[job_pos] = core_cycle;
       job_clean[job_pos] = result_pos == job_pos;
@@ -414,7 +432,7 @@ module bpr_tb;
       if (settings_ready(job_pos)) begin
         settings_request_valid = 1'b0;
         case (job_mode)
-          RANDOM: offer = $urandom_range(99) >= gap_percent;
+          RANDOM: offer = random_range(0, 99) >= gap_percent;
           SINGLE: offer = job_ready && !job_valid;
           default: offer = 1'b1;
         endcase
@@ -449,7 +467,7 @@ module bpr_tb;
       offer = 1'b1;
     end else if (sources_running() && fill_pos < play_len && (fill_beat > 0 || fill_pos < fill_limit)) begin
       case (fill_mode)
-        RANDOM: offer = $urandom_range(99) >= gap_percent;
+        RANDOM: offer = random_range(0, 99) >= gap_percent;
         SINGLE: offer = fill_tready && !fill_tvalid;
         default: offer = 1'b1;
       endcase
@@ -484,6 +502,25 @@ module bpr_tb;
     end
   end
 
+  // outputs change only at a rising edge of their own clock
+  realtime core_edge_time;
+  realtime ring_edge_time;
+
+  always @(posedge core_clk) core_edge_time = $realtime;
+  always @(posedge ring_clk) ring_edge_time = $realtime;
+
+  always @(fill_tready or job_ready or result_valid or result_data) begin
+    if (bench_started && $realtime != core_edge_time) begin
+      report_error($sformatf("a core output changed at %0.3f ns, between core_clk edges", $realtime));
+    end
+  end
+
+  always @(ring_in_ready or ring_out_valid or ring_out_data) begin
+    if (bench_started && $realtime != ring_edge_time) begin
+      report_error($sformatf("a ring output changed at %0.3f ns, between ring_clk edges", $realtime));
+    end
+  end
+
   // ring master state
   logic [31:0] send_words [$];
   int send_ids [$];
@@ -503,7 +540,6 @@ module bpr_tb;
   int ring_words_accepted;
   int ring_words_returned;
   int ring_words_dropped;
-  real ring_accept_time;
   int ring_reset_phase;
   int ring_reset_count;
   bit ring_outputs_reset;
@@ -621,7 +657,6 @@ module bpr_tb;
     flight_mask.push_back(mask);
     flight_ids.push_back(id);
     ring_words_accepted++;
-    ring_accept_time = $realtime;
   endtask
 
   always @(posedge ring_clk) begin
@@ -647,7 +682,7 @@ module bpr_tb;
 
     if (ring_in_valid && !ring_in_ready) begin
       ring_in_valid <= 1'b1;
-    end else if (send_words.size() > 0 && !(ring_in_gaps && $urandom_range(99) < 30)) begin
+    end else if (send_words.size() > 0 && !(ring_in_gaps && random_range(0, 99) < 30)) begin
       ring_in_valid <= 1'b1;
       ring_in_data <= send_words[0];
     end else begin
@@ -657,7 +692,7 @@ module bpr_tb;
     if (ring_out_block) begin
       ring_out_ready <= 1'b0;
     end else if (ring_stall_percent > 0) begin
-      ring_out_ready <= $urandom_range(99) >= ring_stall_percent;
+      ring_out_ready <= random_range(0, 99) >= ring_stall_percent;
     end else begin
       ring_out_ready <= 1'b1;
     end
@@ -764,16 +799,16 @@ module bpr_tb;
 
   function automatic logic [31:0] background_word();
     logic [7:0] addr;
-    case ($urandom_range(3))
-      0: return ring_command(1'($urandom_range(1)), 6'($urandom_range(63, 1)), 8'($urandom), 16'($urandom));
-      1: return {1'b1, 31'($urandom)};
+    case (random_range(0, 3))
+      0: return ring_command(1'(random_range(0, 1)), 6'(random_range(1, 63)), 8'(random_word()), 16'(random_word()));
+      1: return {1'b1, 31'(random_word())};
       2: begin
-        addr = $urandom_range(1) != 0 ? 8'($urandom_range(3)) : 8'($urandom_range(255, 4));
-        return ring_command(1'b0, 6'd0, addr, 16'($urandom));
+        addr = random_range(0, 1) != 0 ? 8'(random_range(0, 3)) : 8'(random_range(4, 255));
+        return ring_command(1'b0, 6'd0, addr, 16'(random_word()));
       end
       default: begin
-        addr = $urandom_range(1) != 0 ? 8'($urandom_range(3, 2)) : 8'($urandom_range(255, 4));
-        return ring_command(1'b1, 6'd0, addr, 16'($urandom));
+        addr = random_range(0, 1) != 0 ? 8'(random_range(2, 3)) : 8'(random_range(4, 255));
+        return ring_command(1'b1, 6'd0, addr, 16'(random_word()));
       end
     endcase
   endfunction
@@ -782,7 +817,7 @@ module bpr_tb;
     wait (bench_started);
     forever begin
       @(negedge ring_clk);
-      if (background_traffic && send_words.size() < 3 && $urandom_range(99) < 25) ring_post(background_word());
+      if (background_traffic && send_words.size() < 3 && random_range(0, 99) < 25) ring_post(background_word());
     end
   end
 
@@ -992,9 +1027,9 @@ module bpr_tb;
     int count;
     load_set("random", first, count);
     for (int j = first; j < first + count; j++) play_add(j);
-    gap_percent = 10 + $urandom_range(40);
-    stall_percent = 10 + $urandom_range(50);
-    ring_stall_percent = 10 + $urandom_range(50);
+    gap_percent = 10 + random_range(0, 40);
+    stall_percent = 10 + random_range(0, 50);
+    ring_stall_percent = 10 + random_range(0, 50);
     fill_mode = RANDOM;
     job_mode = RANDOM;
     result_mode = RANDOM;
@@ -1005,10 +1040,10 @@ module bpr_tb;
     open_sources();
     for (int p = 0; p < play_len; p++) begin
       wait_results(p + 1);
-      if ($urandom_range(3) == 0) begin
+      if (random_range(0, 3) == 0) begin
         @(negedge core_clk);
         result_mode = HOLD;
-        wait_core($urandom_range(1500, 200));
+        wait_core(random_range(200, 1500));
         result_mode = RANDOM;
       end
     end
@@ -1058,7 +1093,7 @@ module bpr_tb;
     phase("core resets at random points of a running job");
     for (int i = 0; i < 3; i++) begin
       play_reset_set(2);
-      wait_core($urandom_range(1200, 50));
+      wait_core(random_range(50, 1200));
       core_reset_pulse(CORE_RESET_CYCLES);
     end
     finish_run("after core resets at random points");
@@ -1163,12 +1198,12 @@ module bpr_tb;
     for (int i = 0; i < 4; i++) begin
       phase($sformatf("both resets together at their minimum lengths, round %0d", i));
       play_reset_set(2);
-      wait_core($urandom_range(2500, 30));
+      wait_core(random_range(30, 2500));
       if (i == 3) begin
         fork
           ring_reset_pulse(RING_RESET_CYCLES, 0.77);
           begin
-            wait_core($urandom_range(30, 2));
+            wait_core(random_range(2, 30));
             core_reset_pulse(CORE_RESET_CYCLES);
           end
         join
@@ -1183,8 +1218,7 @@ module bpr_tb;
   endtask
 
   // one settings write and its transfer to the core, with a reset of one domain at an offset
-  localparam int TRANSFER_SPAN = 150;
-  localparam int TRANSFER_STEP = 3;
+  localparam int CORE_SWEEP_STEP = 5;
 
   task automatic decoy_then_write(input int job, output int accepted);
     bit lost;
@@ -1196,31 +1230,57 @@ module bpr_tb;
     wait_ring_accepted(accepted);
   endtask
 
+  // time one transfer from a write until SYNC reads low, in ring cycles
+  task automatic measure_transfer(output int ring_cycles);
+    int accepted;
+    longint start;
+    accepted = ring_words_accepted + 1;
+    ring_post(ring_command(1'b1, 6'd0, ADDR_LAMBDA, ring_lambda ^ 16'h0001));
+    wait_ring_accepted(accepted);
+    start = ring_cycle;
+    ring_sync_wait();
+    ring_cycles = int'(ring_cycle - start);
+    $display("[%0d] a settings write reads back as synchronised after %0d ring cycles", core_cycle, ring_cycles);
+  endtask
+
   task automatic run_transfer_reset();
     int accepted;
-    bit lost;
     int job;
+    int ring_span;
+    int core_span;
     load_reset_set();
     open_sources();
     play_add(short_job);
     wait_results(play_len);
+    quiesce();
+    measure_transfer(ring_span);
 
-    phase("ring reset in each ring cycle of a settings transfer");
-    for (int offset = 0; offset < 12; offset++) begin
+    // leave out the ring cycle of the SYNC read's own round trip
+    ring_span--;
+    core_span = int'(real'(ring_span) * RING_PERIOD / core_period);
+
+    phase($sformatf("ring reset in each of %0d ring cycles from a settings write", ring_span + 1));
+    for (int offset = 0; offset <= ring_span; offset++) begin
       quiesce();
-      job = offset % 2 == 0 ? default_job : short_job;
-      play_add(job);
-      decoy_then_write(job == default_job ? short_job : other_job, accepted);
+      if (offset == 0 || offset == ring_span / 2) begin
+        job = default_job;
+        play_add(job);
+        decoy_then_write(short_job, accepted);
+      end else begin
+        job = offset % 2 == 0 ? short_job : other_job;
+        play_add(job);
+        decoy_then_write(job == short_job ? other_job : short_job, accepted);
+      end
       wait_ring(offset);
       ring_reset_pulse(RING_RESET_CYCLES, 2.9);
       open_sources();
       wait_results(play_len);
     end
 
-    phase($sformatf("core reset every %0d core cycles of a settings transfer", TRANSFER_STEP));
-    for (int offset = 0; offset < TRANSFER_SPAN; offset += TRANSFER_STEP) begin
+    phase($sformatf("core reset every %0d core cycles over %0d core cycles from a settings write", CORE_SWEEP_STEP, core_span));
+    for (int offset = 0; offset <= core_span; offset += CORE_SWEEP_STEP) begin
       quiesce();
-      job = (offset / TRANSFER_STEP) % 2 == 0 ? short_job : other_job;
+      job = (offset / CORE_SWEEP_STEP) % 2 == 0 ? short_job : other_job;
       @(negedge core_clk);
       fill_limit = play_len;
       play_add(job);
@@ -1231,8 +1291,8 @@ module bpr_tb;
       wait_results(play_len);
     end
 
-    phase("second core reset in each part of the snapshot request after a core reset");
-    for (int offset = 0; offset < TRANSFER_SPAN; offset += 4 * TRANSFER_STEP + 1) begin
+    phase("second core reset across the snapshot that the core asks for after a core reset");
+    for (int offset = 0; offset <= core_span; offset += 17) begin
       quiesce();
       play_add(short_job);
       core_reset_pulse(CORE_RESET_CYCLES);
@@ -1242,8 +1302,8 @@ module bpr_tb;
       wait_results(play_len);
     end
 
-    phase("ring reset in each ring cycle of the snapshot request after a core reset");
-    for (int offset = 0; offset < 10; offset++) begin
+    phase("ring reset in each ring cycle of the snapshot that the core asks for after a core reset");
+    for (int offset = 0; offset < ring_span; offset++) begin
       quiesce();
       play_add(offset % 2 == 0 ? short_job : other_job);
       fork
@@ -1366,7 +1426,7 @@ module bpr_tb;
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    void'($urandom(seed));
+    random_state = 32'h9e3779b9 ^ 32'(seed);
     error_count = 0;
     core_cycle = 0;
     ring_cycle = 0;
@@ -1420,7 +1480,6 @@ module bpr_tb;
     ring_words_accepted = 0;
     ring_words_returned = 0;
     ring_words_dropped = 0;
-    ring_accept_time = 0.0;
     ring_reset_phase = 0;
     ring_reset_count = 0;
     ring_outputs_reset = 1'b0;
