@@ -5,6 +5,7 @@ module bpr_cost
 (
   input  logic                        clk,
   input  logic                        rst,
+  input  logic                        scan_en,
 
   // job settings
   input  logic                        job_load,
@@ -78,13 +79,21 @@ module bpr_cost
   logic cost_valid_q;
   logic [COST_WIDTH-1:0] cost_q;
   logic take;
+  logic job_clk;
+  logic cand_clk;
+  logic winner_clk;
 
   // Latch the job settings
-  always_ff @(posedge clk) begin
-    if (job_load) begin
-      lambda_q <= lambda;
-      predictors_q <= predictors;
-    end
+  bpr_clock_gate u_job_gate (
+    .clk       (clk),
+    .enable    (job_load),
+    .scan_en   (scan_en),
+    .gated_clk (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    lambda_q <= lambda;
+    predictors_q <= predictors;
   end
 
   // Select each list's predictor
@@ -92,17 +101,22 @@ module bpr_cost
   assign fixed_pred = cand_list ? predictors_q[2*VECTOR_WIDTH-1:0] : predictors_q[4*VECTOR_WIDTH-1:2*VECTOR_WIDTH];
 
   // Take the candidate and its vector differences
-  always_ff @(posedge clk) begin
-    if (cand_load) begin
-      diff_q[0] <= difference(cand_vector[VECTOR_WIDTH-1:0], cand_pred[VECTOR_WIDTH-1:0]);
-      diff_q[1] <= difference(cand_vector[2*VECTOR_WIDTH-1:VECTOR_WIDTH], cand_pred[2*VECTOR_WIDTH-1:VECTOR_WIDTH]);
-      diff_q[2] <= difference(fixed_vector[VECTOR_WIDTH-1:0], fixed_pred[VECTOR_WIDTH-1:0]);
-      diff_q[3] <= difference(fixed_vector[2*VECTOR_WIDTH-1:VECTOR_WIDTH], fixed_pred[2*VECTOR_WIDTH-1:VECTOR_WIDTH]);
-      pend_vector_q <= cand_vector;
-      pend_index_q <= cand_index;
-      pend_slot_q <= cand_slot;
-      pend_final_q <= cand_final;
-    end
+  bpr_clock_gate u_cand_gate (
+    .clk       (clk),
+    .enable    (cand_load),
+    .scan_en   (scan_en),
+    .gated_clk (cand_clk)
+  );
+
+  always_ff @(posedge cand_clk) begin
+    diff_q[0] <= difference(cand_vector[VECTOR_WIDTH-1:0], cand_pred[VECTOR_WIDTH-1:0]);
+    diff_q[1] <= difference(cand_vector[2*VECTOR_WIDTH-1:VECTOR_WIDTH], cand_pred[2*VECTOR_WIDTH-1:VECTOR_WIDTH]);
+    diff_q[2] <= difference(fixed_vector[VECTOR_WIDTH-1:0], fixed_pred[VECTOR_WIDTH-1:0]);
+    diff_q[3] <= difference(fixed_vector[2*VECTOR_WIDTH-1:VECTOR_WIDTH], fixed_pred[2*VECTOR_WIDTH-1:VECTOR_WIDTH]);
+    pend_vector_q <= cand_vector;
+    pend_index_q <= cand_index;
+    pend_slot_q <= cand_slot;
+    pend_final_q <= cand_final;
   end
 
   // Count the bits of both lists
@@ -161,14 +175,21 @@ module bpr_cost
 
   // Compare and select against the running best
   // The centre starts the running best. On equal cost the incumbent stays.
+  // The compare drives only the winner register's clock gate, which keeps
+  // this cycle's slack for the tie-break.
   assign take = cost_valid_q && (pend_index_q == 4'd0 || cost_q < best_cost);
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      best_cost <= cost_q;
-      best_vector <= pend_vector_q;
-      best_slot <= pend_slot_q;
-    end
+  bpr_clock_gate u_winner_gate (
+    .clk       (clk),
+    .enable    (take),
+    .scan_en   (scan_en),
+    .gated_clk (winner_clk)
+  );
+
+  always_ff @(posedge winner_clk) begin
+    best_cost <= cost_q;
+    best_vector <= pend_vector_q;
+    best_slot <= pend_slot_q;
   end
 
   always_ff @(posedge clk) begin

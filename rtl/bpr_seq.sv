@@ -106,9 +106,6 @@ module bpr_seq
   typedef logic signed [V-1:0] component_t;
   typedef logic signed [V:0] wide_t;
 
-  localparam wide_t VECTOR_LOW = wide_t'(-(2 ** (V - 1)));
-  localparam wide_t VECTOR_HIGH = wide_t'(2 ** (V - 1) - 1);
-
   // Offset of candidate index along one axis, in quarter samples
   function automatic logic signed [3:0] step_offset(input logic [3:0] index, input logic [1:0] step,
                                                     input logic vertical);
@@ -160,9 +157,7 @@ module bpr_seq
   logic run_bank_q;
   logic [1:0] pass_last_q;
   logic [2*V-1:0] cur_vec_q [2];
-  component_t low_q [2][2];
-  component_t high_q [2][2];
-  logic [6:0] base_q [2][2];
+  logic [4:0] base_q [2][2];
   logic [1:0] form_slot_q;
   logic pend_pass_end_q;
   logic pend_list_q;
@@ -318,38 +313,24 @@ module bpr_seq
     end
   end
 
-  // Offset, clamp and place the candidate in the window
+  // Offset the candidate and clamp it to the vector range
+  // The window bound never binds, because a list moves at most 14 quarter
+  // samples from its job vector, so only the 12-bit bound is applied.
   for (genvar axis = 0; axis < 2; axis++) begin : g_axis
     wide_t wanted;
     component_t clamped;
     assign wanted = wide_t'(component_t'(load_centre[axis*V +: V])) + wide_t'(step_offset(load_index, load_step, axis == 1));
-    always_comb begin
-      if (wanted < wide_t'(low_q[load_list][axis])) begin
-        clamped = low_q[load_list][axis];
-      end else if (wanted > wide_t'(high_q[load_list][axis])) begin
-        clamped = high_q[load_list][axis];
-      end else begin
-        clamped = component_t'(wanted);
-      end
-    end
+    assign clamped = wanted[V] == wanted[V-1] ? wanted[V-1:0] : {wanted[V], {(V - 1){!wanted[V]}}};
     assign load_vector[axis*V +: V] = clamped;
-    assign load_origin[axis] = 5'((clamped[6:0] - base_q[load_list][axis]) >> 2);
+    assign load_origin[axis] = clamped[6:2] - base_q[load_list][axis];
   end
 
-  // Set the clamp range and window base of both lists at job start
-  for (genvar list = 0; list < 2; list++) begin : g_list
-    for (genvar axis = 0; axis < 2; axis++) begin : g_axis
-      wide_t floor4;
-      wide_t window_low;
-      wide_t window_high;
-      assign floor4 = wide_t'(component_t'(cur_vec_q[list][axis*V +: V])) >>> 2 <<< 2;
-      assign window_low = floor4 - wide_t'(4 * MARGIN);
-      assign window_high = floor4 + wide_t'(4 * MARGIN - 1);
-      always_ff @(posedge clk) begin
-        if (state == SETUP) begin
-          low_q[list][axis] <= window_low < VECTOR_LOW ? component_t'(VECTOR_LOW) : component_t'(window_low);
-          high_q[list][axis] <= window_high > VECTOR_HIGH ? component_t'(VECTOR_HIGH) : component_t'(window_high);
-          base_q[list][axis] <= window_low[6:0];
+  // Place each list's window at job start
+  always_ff @(posedge clk) begin
+    if (state == SETUP) begin
+      for (int list = 0; list < 2; list++) begin
+        for (int axis = 0; axis < 2; axis++) begin
+          base_q[list][axis] <= cur_vec_q[list][axis*V+2 +: 5] - 5'(MARGIN);
         end
       end
     end

@@ -313,6 +313,8 @@ module rusizi_bpr
     .TAG_WIDTH (SATD_TAG_WIDTH)
   ) u_satd (
     .clk         (core_clk),
+    .rst         (rst),
+    .scan_en     (scan_en),
     .res_valid   (res_valid),
     .res_beat    (res_beat),
     .res_row     (res_row),
@@ -328,6 +330,7 @@ module rusizi_bpr
   bpr_cost u_cost (
     .clk          (core_clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .job_load     (job_load),
     .lambda       (lambda),
     .predictors   (job_predictors),
