@@ -7,8 +7,8 @@ module bpr_interp_tb;
   localparam int TAG_WIDTH = 16;
   localparam int MAX_CANDIDATES = 256;
 
-  logic                                 clk = 1'b0;
-  logic                                 rst = 1'b1;
+  `include "unit_bench.svh"
+
   logic                                 rd_valid = 1'b0;
   logic                                 rd_bank = 1'b0;
   logic                                 rd_list = 1'b0;
@@ -48,19 +48,13 @@ module bpr_interp_tb;
   logic [239:0]              window_memory [8*48];
   logic [15:0]               candidates [MAX_CANDIDATES+1];
   logic [16*PRED_WIDTH-1:0]  expected [MAX_CANDIDATES*16];
-  int                        gap_percent;
-  longint                    cycle = 0;
   int                        checked = 0;
-  int                        errors = 0;
   logic [TAG_WIDTH-1:0]      issued_tag [$];
   longint                    issued_cycle [$];
   logic [BEAT_WIDTH-1:0]     issued_beat [$];
 
-  always #5 clk = ~clk;
-
   // Model the window SRAMs, junk when not read
   always @(posedge clk) begin
-    cycle <= cycle + 1;
     for (int word = 0; word < 8 * 8; word++) begin
       win_rd_data[32*word +: 32] <= $urandom;
     end
@@ -121,18 +115,12 @@ module bpr_interp_tb;
 
   initial begin
     int count;
-    if (!$value$plusargs("gap_percent=%d", gap_percent)) begin
-      gap_percent = 0;
-    end
     $readmemh("tests/cases/unit_interp_windows.hex", window_memory);
     $readmemh("tests/cases/unit_interp_candidates.hex", candidates);
     $readmemh("tests/cases/unit_interp_expected.hex", expected);
     count = int'(candidates[0]);
+    start_bench();
     $display("bpr_interp: S = %0d, %0d candidates, %0d%% gaps", S, count, gap_percent);
-
-    repeat (4) @(negedge clk);
-    rst = 1'b0;
-    repeat (2) @(negedge clk);
 
     // Stream 23 window rows per candidate
     for (int candidate = 0; candidate < count; candidate++) begin
@@ -161,18 +149,8 @@ module bpr_interp_tb;
       end
     end
     rd_valid = 1'b0;
-    repeat (INTERP_LATENCY + 4) @(negedge clk);
-
-    if (checked != count * 16 * BEATS_PER_ROW) begin
-      $display("ERROR checked %0d beats, expected %0d", checked, count * 16 * BEATS_PER_ROW);
-      errors++;
-    end
-    if (errors == 0 && issued_tag.size() == 0) begin
-      $display("PASS bpr_interp: %0d prediction beats checked", checked);
-    end else begin
-      $display("FAIL bpr_interp: %0d errors", errors);
-    end
-    $finish;
+    repeat (12) @(negedge clk);
+    finish_bench("bpr_interp", checked, count * 16 * BEATS_PER_ROW, issued_tag.size());
   end
 
 endmodule

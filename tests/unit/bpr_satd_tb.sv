@@ -7,8 +7,8 @@ module bpr_satd_tb;
   localparam int TAG_WIDTH = 8;
   localparam int MAX_BLOCKS = 256;
 
-  logic                              clk = 1'b0;
-  logic                              rst = 1'b1;
+  `include "unit_bench.svh"
+
   logic                              res_valid = 1'b0;
   logic [BEAT_WIDTH-1:0]             res_beat = '0;
   logic [3:0]                        res_row = '0;
@@ -38,18 +38,12 @@ module bpr_satd_tb;
 
   logic [16*RESIDUAL_WIDTH-1:0]  residuals [MAX_BLOCKS*16];
   logic [19:0]                   expected [MAX_BLOCKS+1];
-  int                            gap_percent;
-  longint                        cycle = 0;
   int                            checked = 0;
-  int                            errors = 0;
   logic [TAG_WIDTH-1:0]          issued_tag [$];
   longint                        issued_cycle [$];
 
-  always #5 clk = ~clk;
-
   // Check latency, tag and value of every SATD
   always @(posedge clk) begin
-    cycle <= cycle + 1;
     if (!rst && satd_valid) begin
       if (issued_tag.size() == 0) begin
         $display("ERROR cycle %0d: SATD with no block issued", cycle);
@@ -87,17 +81,11 @@ module bpr_satd_tb;
 
   initial begin
     int count;
-    if (!$value$plusargs("gap_percent=%d", gap_percent)) begin
-      gap_percent = 0;
-    end
     $readmemh("tests/cases/unit_satd_residuals.hex", residuals);
     $readmemh("tests/cases/unit_satd_expected.hex", expected);
     count = int'(expected[0]);
+    start_bench();
     $display("bpr_satd: S = %0d, %0d blocks, %0d%% gaps", S, count, gap_percent);
-
-    repeat (4) @(negedge clk);
-    rst = 1'b0;
-    repeat (2) @(negedge clk);
 
     // Send 16 residual rows per block
     for (int block = 0; block < count; block++) begin
@@ -122,18 +110,8 @@ module bpr_satd_tb;
       end
     end
     res_valid = 1'b0;
-    repeat (SATD_LATENCY + 4) @(negedge clk);
-
-    if (checked != count) begin
-      $display("ERROR checked %0d blocks, expected %0d", checked, count);
-      errors++;
-    end
-    if (errors == 0 && issued_tag.size() == 0) begin
-      $display("PASS bpr_satd: %0d blocks checked", checked);
-    end else begin
-      $display("FAIL bpr_satd: %0d errors", errors);
-    end
-    $finish;
+    repeat (12) @(negedge clk);
+    finish_bench("bpr_satd", checked, count, issued_tag.size());
   end
 
 endmodule

@@ -17,7 +17,7 @@ run_unit() {
   local dir="$build/${unit}_s${samples}"
   echo "== $unit at S = $samples: building"
   verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --threads 1 -j 4 \
-    --top-module "${unit}_tb" --Mdir "$dir" -o "${unit}_tb" \
+    --top-module "${unit}_tb" +incdir+tests/unit --Mdir "$dir" -o "${unit}_tb" \
     "$package" "$stdcell" rtl/bpr_clock_gate.sv "rtl/$unit.sv" "tests/unit/${unit}_tb.sv" \
     > "$dir.build.log" 2>&1 || { echo "FAIL $unit build, see $dir.build.log"; status=1; return; }
   for args in "$@"; do
