@@ -21,41 +21,47 @@ module bpr_satd
 
   localparam int S = SAMPLES_PER_CYCLE;
   localparam int POINTS = 8;
-  localparam int GROUPS = S / POINTS;
+  localparam int LANES = S / POINTS;
+  localparam int QUADRANT_COLUMNS = 2;
   localparam int COEFFICIENTS = POINTS * POINTS;
   localparam int ROW_WIDTH = 16;
   localparam int ACCUMULATOR_WIDTH = 19;
   localparam int MAGNITUDE_WIDTH = ACCUMULATOR_WIDTH - 1;
   localparam int QUADRANT_WIDTH = 21;
   localparam int KEPT_ROWS = 4;
-  localparam int HALF_WIDTH_SUM = 20;
-  localparam int FINAL_ROWS = 2 * KEPT_ROWS + 3;
+  localparam int RUNNING_WIDTH = 20;
+  localparam int FINAL_ROWS = LANES * (KEPT_ROWS + 1) + 1;
 
-  // Control through the stages, index n for stage n + 1
-  logic                                         row_top_done;
-  logic                                         row_bottom_done;
-  logic [SATD_LATENCY-2:0]                      top_pipe;
-  logic [SATD_LATENCY-1:0]                      bottom_pipe;
+  // A quadrant column is complete after rows 7 and 15 of its beat. Each such event adds its
+  // quadrants to a running sum, which restarts at the first event of a block.
+  logic                                         quadrant_done;
+  logic                                         first_done;
+  logic [SATD_LATENCY-2:0]                      done_pipe;
+  logic [SATD_LATENCY-2:0]                      first_pipe;
+  logic [SATD_LATENCY-1:0]                      last_pipe;
+  logic [1:0][BEAT_WIDTH-1:0]                   beat_pipe;
   logic [SATD_LATENCY-1:0][TAG_WIDTH-1:0]       tag_pipe;
 
-  assign row_top_done = res_valid && res_row == 4'd7 && 32'(res_beat) == BEATS_PER_ROW - 1;
-  assign row_bottom_done = res_valid && res_last;
+  assign quadrant_done = res_valid && res_row[2:0] == 3'd7;
+  assign first_done = quadrant_done && !res_row[3] && (BEATS_PER_ROW == 1 || res_beat == '0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      top_pipe <= '0;
-      bottom_pipe <= '0;
+      done_pipe <= '0;
+      last_pipe <= '0;
     end else begin
-      top_pipe <= {top_pipe[SATD_LATENCY-3:0], row_top_done};
-      bottom_pipe <= {bottom_pipe[SATD_LATENCY-2:0], row_bottom_done};
+      done_pipe <= {done_pipe[SATD_LATENCY-3:0], quadrant_done};
+      last_pipe <= {last_pipe[SATD_LATENCY-2:0], res_valid && res_last};
     end
   end
 
   always_ff @(posedge clk) begin
+    first_pipe <= {first_pipe[SATD_LATENCY-3:0], first_done};
+    beat_pipe <= {beat_pipe[0], res_beat};
     tag_pipe <= {tag_pipe[SATD_LATENCY-2:0], res_tag};
   end
 
-  assign satd_valid = bottom_pipe[SATD_LATENCY-1];
+  assign satd_valid = last_pipe[SATD_LATENCY-1];
   assign satd_tag = tag_pipe[SATD_LATENCY-1];
 
   // Transform each group of eight residuals along the row
@@ -64,9 +70,9 @@ module bpr_satd
   always_comb begin
     logic [POINTS-1:0][ROW_WIDTH-1:0] value;
     logic [ROW_WIDTH-1:0]             first;
-    for (int group = 0; group < GROUPS; group++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       for (int point = 0; point < POINTS; point++) begin
-        value[point] = ROW_WIDTH'($signed(res_samples[RESIDUAL_WIDTH*(group*POINTS + point) +: RESIDUAL_WIDTH]));
+        value[point] = ROW_WIDTH'($signed(res_samples[RESIDUAL_WIDTH*(lane*POINTS + point) +: RESIDUAL_WIDTH]));
       end
       for (int span = POINTS / 2; span >= 1; span = span / 2) begin
         for (int point = 0; point < POINTS; point++) begin
@@ -77,14 +83,13 @@ module bpr_satd
           end
         end
       end
-      row_transform[group*POINTS +: POINTS] = value;
+      row_transform[lane*POINTS +: POINTS] = value;
     end
   end
 
   // Stage 1: row transform
   logic                                         s1_valid;
   logic [S-1:0][ROW_WIDTH-1:0]                  s1_row_transform;
-  logic [BEAT_WIDTH-1:0]                        s1_beat;
   logic [2:0]                                   s1_row;
 
   always_ff @(posedge clk) begin
@@ -97,7 +102,6 @@ module bpr_satd
 
   always_ff @(posedge clk) begin
     s1_row_transform <= row_transform;
-    s1_beat <= res_beat;
     s1_row <= res_row[2:0];
   end
 
@@ -110,17 +114,34 @@ module bpr_satd
     end
   end
 
-  // Accumulate the column transforms of the left and right quadrants
-  logic [1:0][POINTS-1:0][POINTS-1:0][ACCUMULATOR_WIDTH-1:0] accumulator;
+  // Accumulate the column transform, one quadrant column per lane and beat
+  typedef logic [POINTS-1:0][POINTS-1:0][ACCUMULATOR_WIDTH-1:0] quadrant_t;
 
-  for (genvar quadrant = 0; quadrant < 2; quadrant++) begin : g_accumulate
-    localparam int GROUP = GROUPS == 2 ? quadrant : 0;
+  quadrant_t [QUADRANT_COLUMNS-1:0]             accumulator;
+  quadrant_t [LANES-1:0]                        accumulated;
 
-    logic                                                   accumulate_enable;
-    logic                                                   accumulate_clk;
-    logic [POINTS-1:0][POINTS-1:0][ACCUMULATOR_WIDTH-1:0]   sums;
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    quadrant_t previous;
 
-    assign accumulate_enable = s1_valid && (BEATS_PER_ROW == 1 || 32'(s1_beat) == quadrant);
+    assign previous = accumulator[LANES == QUADRANT_COLUMNS ? lane : 32'(beat_pipe[0])];
+
+    always_comb begin
+      for (int output_index = 0; output_index < POINTS; output_index++) begin
+        for (int column = 0; column < POINTS; column++) begin
+          accumulated[lane][output_index][column] = (s1_row == 3'd0 ? '0 : previous[output_index][column])
+            + ({ACCUMULATOR_WIDTH{negate[output_index]}} ^ ACCUMULATOR_WIDTH'($signed(s1_row_transform[lane*POINTS + column])))
+            + ACCUMULATOR_WIDTH'(negate[output_index]);
+        end
+      end
+    end
+  end
+
+  for (genvar quadrant = 0; quadrant < QUADRANT_COLUMNS; quadrant++) begin : g_accumulate
+    logic          accumulate_enable;
+    logic          accumulate_clk;
+    quadrant_t     sums;
+
+    assign accumulate_enable = s1_valid && (LANES == QUADRANT_COLUMNS || 32'(beat_pipe[0]) == quadrant);
 
     bpr_clock_gate u_accumulate_gate (
       .clk       (clk),
@@ -130,29 +151,26 @@ module bpr_satd
     );
 
     always_ff @(posedge accumulate_clk) begin
-      for (int output_index = 0; output_index < POINTS; output_index++) begin
-        for (int column = 0; column < POINTS; column++) begin
-          sums[output_index][column] <= (s1_row == 3'd0 ? '0 : sums[output_index][column])
-            + ({ACCUMULATOR_WIDTH{negate[output_index]}} ^ ACCUMULATOR_WIDTH'($signed(s1_row_transform[GROUP*POINTS + column])))
-            + ACCUMULATOR_WIDTH'(negate[output_index]);
-        end
-      end
+      sums <= accumulated[quadrant % LANES];
     end
 
     assign accumulator[quadrant] = sums;
   end
 
-  // Reduce the absolute values of each quadrant, adding the signs in to complete the negation
-  logic [1:0][KEPT_ROWS-1:0][QUADRANT_WIDTH-1:0] quadrant_partial;
+  // Reduce the absolute values of each completed quadrant, adding the signs in to complete the negation
+  logic [LANES-1:0][KEPT_ROWS-1:0][QUADRANT_WIDTH-1:0] quadrant_partial;
 
-  for (genvar quadrant = 0; quadrant < 2; quadrant++) begin : g_magnitude
-    csa_rows_t magnitude;
-    csa_rows_t reduced;
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_magnitude
+    quadrant_t     complete;
+    csa_rows_t     magnitude;
+    csa_rows_t     reduced;
+
+    assign complete = accumulator[LANES == QUADRANT_COLUMNS ? lane : 32'(beat_pipe[1])];
 
     for (genvar coefficient = 0; coefficient < COEFFICIENTS; coefficient++) begin : g_coefficient
       logic [ACCUMULATOR_WIDTH-1:0] value;
 
-      assign value = accumulator[quadrant][coefficient / POINTS][coefficient % POINTS];
+      assign value = complete[coefficient / POINTS][coefficient % POINTS];
       assign magnitude[coefficient] = CSA_WIDTH'(value[MAGNITUDE_WIDTH-1:0] ^ {MAGNITUDE_WIDTH{value[MAGNITUDE_WIDTH]}});
       assign magnitude[COEFFICIENTS + coefficient] = CSA_WIDTH'(value[MAGNITUDE_WIDTH]);
     end
@@ -160,20 +178,20 @@ module bpr_satd
     assign reduced = carry_save(magnitude, 2 * COEFFICIENTS, KEPT_ROWS);
 
     for (genvar row = 0; row < KEPT_ROWS; row++) begin : g_kept
-      assign quadrant_partial[quadrant][row] = reduced[row][QUADRANT_WIDTH-1:0];
+      assign quadrant_partial[lane][row] = reduced[row][QUADRANT_WIDTH-1:0];
     end
   end
 
   // Stage 3: quadrant partial sums
-  logic [1:0][KEPT_ROWS-1:0][QUADRANT_WIDTH-1:0] s3_quadrant_partial;
+  logic [LANES-1:0][KEPT_ROWS-1:0][QUADRANT_WIDTH-1:0] s3_quadrant_partial;
 
   always_ff @(posedge clk) begin
     s3_quadrant_partial <= quadrant_partial;
   end
 
   // Normalise each quadrant as the sum of its rows shifted down, plus the carry of their low bits
-  // and of the rounding constant, then add the top half held from row 7.
-  logic [HALF_WIDTH_SUM-1:0]                    top_half;
+  // and of the rounding constant, and add the running sum.
+  logic [RUNNING_WIDTH-1:0]                     running_sum;
   csa_rows_t                                    final_rows;
   csa_rows_t                                    reduced;
   logic [QUADRANT_WIDTH-1:0]                    block_sum;
@@ -181,24 +199,24 @@ module bpr_satd
   always_comb begin
     logic [3:0] low_sum;
     final_rows = '0;
-    for (int quadrant = 0; quadrant < 2; quadrant++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       low_sum = 4'd2;
       for (int row = 0; row < KEPT_ROWS; row++) begin
-        final_rows[quadrant*KEPT_ROWS + row] = CSA_WIDTH'(s3_quadrant_partial[quadrant][row] >> 2);
-        low_sum += 4'(s3_quadrant_partial[quadrant][row][1:0]);
+        final_rows[lane*KEPT_ROWS + row] = CSA_WIDTH'(s3_quadrant_partial[lane][row] >> 2);
+        low_sum += 4'(s3_quadrant_partial[lane][row][1:0]);
       end
-      final_rows[2*KEPT_ROWS + quadrant] = CSA_WIDTH'(low_sum >> 2);
+      final_rows[LANES*KEPT_ROWS + lane] = CSA_WIDTH'(low_sum >> 2);
     end
-    final_rows[2*KEPT_ROWS + 2] = CSA_WIDTH'(bottom_pipe[2] ? top_half : '0);
+    final_rows[LANES*(KEPT_ROWS+1)] = CSA_WIDTH'(first_pipe[2] ? '0 : running_sum);
   end
 
   assign reduced = carry_save(final_rows, FINAL_ROWS, 2);
   assign block_sum = reduced[0][QUADRANT_WIDTH-1:0] + reduced[1][QUADRANT_WIDTH-1:0];
 
-  // Hold the top half until row 15
+  // Keep the running sum until the block's last quadrants
   always_ff @(posedge clk) begin
-    if (top_pipe[2]) begin
-      top_half <= block_sum[HALF_WIDTH_SUM-1:0];
+    if (done_pipe[2]) begin
+      running_sum <= block_sum[RUNNING_WIDTH-1:0];
     end
   end
 
