@@ -1,0 +1,102 @@
+# Rusizi-BPR build
+
+DESIGN := rusizi_bpr
+BUILD := build/$(DESIGN)
+THREADS := 8
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export DESIGN_CONFIG := $(CURDIR)/flow/config.mk
+include flow/config.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+
+.PHONY: all synth synth-modules floorplan place check-floorplan early ci clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# Record a stage's inputs by content: the key changes only when one of them does
+define stage_key
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+# Synthesis
+# The platform overwrites DONT_USE_CELLS, so it goes on the command line. DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+ORFS_ARGS := -C $(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONFIG) NUM_CORES=$(THREADS) \
+  'DONT_USE_CELLS=$(DONT_USE)'
+ORFS := $(MAKE) --no-print-directory $(ORFS_ARGS) WORK_HOME=$(CURDIR)/$(BUILD)/orfs
+ORFS_RESULTS := $(BUILD)/orfs/results/asap7/$(DESIGN)/base
+ORFS_REPORTS := $(BUILD)/orfs/reports/asap7/$(DESIGN)/base
+SYNTH_INPUTS := $(VERILOG_FILES) flow/config.mk $(wildcard constraints/*.sdc)
+
+synth: $(BUILD)/synth/1_synth.v
+
+$(BUILD)/synth/inputs.key: FORCE
+	$(call stage_key,$(SYNTH_INPUTS),$(DONT_USE) $(VERILOG_FILES))
+
+# Only the netlist is taken from the stock flow, which reads no SDC on the way
+$(BUILD)/synth/1_synth.v: $(BUILD)/synth/inputs.key
+	$(ORFS) clean_synth
+	$(ORFS) $(CURDIR)/$(ORFS_RESULTS)/1_2_yosys.v
+	cp $(ORFS_REPORTS)/synth_stat.txt $(BUILD)/synth/synth_stat.txt
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+	@awk '/cells$$/ || /DFF|SDF|ICG|fakeram/ || /Chip area/' $(BUILD)/synth/synth_stat.txt
+
+# Cell counts by module, from a hierarchical synthesis kept apart from the flow
+synth-modules:
+	$(MAKE) --no-print-directory $(ORFS_ARGS) WORK_HOME=$(CURDIR)/$(BUILD)/modules \
+	  SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 \
+	  $(CURDIR)/$(BUILD)/modules/results/asap7/$(DESIGN)/base/1_2_yosys.v
+	cp $(BUILD)/modules/reports/asap7/$(DESIGN)/base/synth_stat.txt $(BUILD)/synth/synth_modules.txt
+
+# Own OpenROAD stages
+STAGE_ENV := THREADS=$(THREADS) BUILD=$(BUILD)
+run_stage = mkdir -p $(BUILD)/logs && $(STAGE_ENV) $(OPENROAD) -no_init -exit $(1) 2>&1 | tee $(BUILD)/logs/$(2).log
+
+COMMON_TCL := flow/setup.tcl $(wildcard constraints/*.sdc)
+FLOORPLAN_INPUTS := $(BUILD)/synth/1_synth.v $(COMMON_TCL) flow/scan_swap.tcl flow/floorplan.tcl flow/pins.tcl
+PDN_INPUTS := $(BUILD)/floorplan/inputs.key $(COMMON_TCL) flow/pdn.tcl
+PLACE_INPUTS := $(BUILD)/pdn/inputs.key $(COMMON_TCL) flow/place.tcl flow/scan_stitch.tcl flow/layout_image.py
+
+floorplan: $(BUILD)/pdn/pdn.odb
+
+$(BUILD)/floorplan/inputs.key: $(BUILD)/synth/1_synth.v FORCE
+	$(call stage_key,$(FLOORPLAN_INPUTS))
+
+$(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.key
+	$(call run_stage,flow/floorplan.tcl,floorplan)
+
+$(BUILD)/pdn/inputs.key: $(BUILD)/floorplan/floorplan.odb FORCE
+	$(call stage_key,$(PDN_INPUTS))
+
+$(BUILD)/pdn/pdn.odb: $(BUILD)/pdn/inputs.key
+	$(call run_stage,flow/pdn.tcl,pdn)
+
+place: $(BUILD)/place/placed.odb
+
+$(BUILD)/place/inputs.key: $(BUILD)/pdn/pdn.odb FORCE
+	$(call stage_key,$(PLACE_INPUTS))
+
+$(BUILD)/place/placed.odb: $(BUILD)/place/inputs.key
+	$(call run_stage,flow/place.tcl,place)
+
+# Checks
+check-floorplan: $(BUILD)/place/placed.odb
+	$(STAGE_ENV) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+early: $(BUILD)/place/placed.odb
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/place/placed.odb
+
+ci: check-floorplan early
+
+clean:
+	rm -rf $(BUILD)

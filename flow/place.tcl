@@ -1,0 +1,46 @@
+# Placement
+
+source flow/setup.tcl
+read_db $build/pdn/pdn.odb
+set_dont_use $dont_use_cells
+read_sdc constraints/${design}_func.sdc
+source $platform/setRC.tcl
+file mkdir $build/place $build/reports
+
+# Route signals on M2 to M7 and leave a quarter of each layer to the router's detours
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Place timing- and routability-driven
+global_placement -density 0.60 -timing_driven -routability_driven -pad_left 1 -pad_right 1
+
+source flow/scan_stitch.tcl
+
+# Repair slew, capacitance and fanout on the placed netlist, then legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+write_db $build/place/placed.odb
+
+# Report congestion from a global route
+global_route -allow_congestion -congestion_report_file $build/reports/place_congestion.rpt
+estimate_parasitics -global_routing
+
+# Report timing at the slow corner
+report_checks -corner slow -path_delay max -group_path_count 10 -fields {slew cap fanout} \
+  -format full_clock_expanded > $build/reports/place_setup.rpt
+report_checks -corner fast -path_delay min -group_path_count 10 -fields {slew cap fanout} \
+  > $build/reports/place_hold.rpt
+report_wns -max
+report_tns -max
+report_wns -min
+report_tns -min
+report_design_area
+
+# Draw the placed design
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Instances/*" visible true
+save_image -width 800 $build/place/placed.png

@@ -1,0 +1,29 @@
+# Stage setup
+
+set design rusizi_bpr
+set build $::env(BUILD)
+set platform $::env(PLATFORM_DIR)
+set vt_flavours $::env(ASAP7_USE_VT)
+set_thread_count $::env(THREADS)
+
+# Technology and cell views
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $vt_flavours {
+  read_lef $platform/lef/asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram7_64x256.lef
+
+# Liberty at the slow and fast corners, the same releases as the stock flow's
+source $platform/liberty_suppressions.tcl
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt $vt_flavours {
+    foreach group {AO_*_211120.lib.gz INVBUF_*_220122.lib.gz OA_*_211120.lib.gz SEQ_*_220123.lib SIMPLE_*_211120.lib.gz} {
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_[string map [list * ${vt}_${tag}_nldm] $group]
+    }
+  }
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram7_64x256.lib
+}
+
+# Cells kept out of mapping and repair, applied once a design is loaded
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}

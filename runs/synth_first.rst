@@ -1,0 +1,48 @@
+First synthesis
+===============
+
+The first synthesis of the complete RTL decides ``SAMPLES_PER_CYCLE``. It was
+run by ``make synth`` with the RTL of commit 76d9f02 at S = 16, mapped at the
+slow corner (SS, 0.63 V, 100 C) for the 842 ps clock, with LVT and RVT cells,
+no adder map, ``-noabc`` in the coarse pass and ``DFFHQx4`` kept out so that
+every flop has a scan twin.
+
+Result
+------
+
+=================================  ===========  ================
+Figure                             Planned      Synthesized
+=================================  ===========  ================
+Cells (macros included)            50,000       113,033
+Flops                              10,200       10,100
+Clock gates                        --           6
+Buffers (``BUFx*``)                --           6,720
+Standard cell area (Liberty)       9,400 um2    14,564 um2
+SRAM macros                        12           12
+=================================  ===========  ================
+
+The count is 2.3 times the planned 50,000 and stays within the sign-off
+ceiling of 150,000. Adders dominate the gates: 21,927 ``XNOR2x2``, 7,313
+``XOR2x2`` and 9,842 ``MAJx2`` are the full adders of the filter trees and the
+Hadamard transform, mapped by ABC because the kit's adder cells miss the period.
+Each ``DFFHQNx1`` has only an inverted output, so most of the 10,591 ``INVx1``
+restore the flop polarity.
+
+These lines come from the synthesis report::
+
+     113033 3.28E+04 cells
+      10100  2945.16   DFFHQNx1_ASAP7_75t_L
+          6    1.575   ICGx1_ASAP7_75t_R
+         12 1.82E+04   fakeram7_64x256
+   Chip area for module '\rusizi_bpr': 32773.156440
+
+Consequence
+-----------
+
+At S = 16 the design is far above the planned size, and the filters and the
+SATD, which scale with S, hold most of the adders. S = 8 is expected to come
+nearer the planned 50,000 cells, so the plan's rule selects S = 8. The outline
+then follows from the scan-swapped netlist at S = 8.
+
+Not checked: the count by module, which a hierarchical synthesis gives
+(``make synth-modules``), is recorded separately.
