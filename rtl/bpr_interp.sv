@@ -32,6 +32,7 @@ module bpr_interp
   localparam int ROW_SUM_WIDTH = 18;
   localparam int COLUMN_SUM_WIDTH = 23;
   localparam int COLUMN_SHIFT = 6;
+  localparam int KEPT_ROWS = 4;
 
   // Signed power-of-two digits of the taps by phase, one adder tree row per slot
   localparam int SLOTS = 16;
@@ -198,8 +199,8 @@ module bpr_interp
     s3_py <= s2_py;
   end
 
-  // Reduce the row filter products to two rows
-  logic [S-1:0][1:0][ROW_SUM_WIDTH-1:0]      row_partial;
+  // Reduce the row filter products to four rows, halfway through the adder tree
+  logic [S-1:0][KEPT_ROWS-1:0][ROW_SUM_WIDTH-1:0] row_partial;
 
   for (genvar column = 0; column < S; column++) begin : g_row_filter
     logic [FILTER_TAPS-1:0][15:0] operand;
@@ -209,13 +210,15 @@ module bpr_interp
       assign operand[k] = 16'(s3_samples[column+k]);
     end
 
-    assign reduced = carry_save(filter_rows(operand, 1023, 0, s3_px_select), SLOTS + 1, 2);
-    assign row_partial[column][0] = reduced[0][ROW_SUM_WIDTH-1:0];
-    assign row_partial[column][1] = reduced[1][ROW_SUM_WIDTH-1:0];
+    assign reduced = carry_save(filter_rows(operand, 1023, 0, s3_px_select), SLOTS + 1, KEPT_ROWS);
+
+    for (genvar row = 0; row < KEPT_ROWS; row++) begin : g_kept
+      assign row_partial[column][row] = reduced[row][ROW_SUM_WIDTH-1:0];
+    end
   end
 
   // Stage 4: row filter partial sums
-  logic [S-1:0][1:0][ROW_SUM_WIDTH-1:0]      s4_row_partial;
+  logic [S-1:0][KEPT_ROWS-1:0][ROW_SUM_WIDTH-1:0] s4_row_partial;
   logic [3:0]                                s4_py_select;
 
   always_ff @(posedge clk) begin
@@ -226,12 +229,19 @@ module bpr_interp
   // Add and scale t, kept with its sign bit inverted as the column filter wants it
   logic [S-1:0][T_WIDTH-1:0]                 t_biased;
 
-  always_comb begin
+  for (genvar column = 0; column < S; column++) begin : g_row_sum
+    csa_rows_t                kept;
+    csa_rows_t                reduced;
     logic [ROW_SUM_WIDTH-1:0] row_sum;
-    for (int column = 0; column < S; column++) begin
-      row_sum = s4_row_partial[column][0] + s4_row_partial[column][1];
-      t_biased[column] = {~row_sum[ROW_SUM_WIDTH-1], row_sum[ROW_SUM_WIDTH-2:2]};
+
+    for (genvar row = 0; row < KEPT_ROWS; row++) begin : g_kept
+      assign kept[row] = CSA_WIDTH'(s4_row_partial[column][row]);
     end
+
+    assign kept[CSA_ROWS-1:KEPT_ROWS] = '0;
+    assign reduced = carry_save(kept, KEPT_ROWS, 2);
+    assign row_sum = reduced[0][ROW_SUM_WIDTH-1:0] + reduced[1][ROW_SUM_WIDTH-1:0];
+    assign t_biased[column] = {~row_sum[ROW_SUM_WIDTH-1], row_sum[ROW_SUM_WIDTH-2:2]};
   end
 
   // Stage 5: filtered row
@@ -274,8 +284,8 @@ module bpr_interp
     assign delay_taps = delay_line[beat_pipe[4]];
   end
 
-  // Reduce the column filter products to two rows
-  logic [S-1:0][1:0][COLUMN_SUM_WIDTH-1:0]   column_partial;
+  // Reduce the column filter products to four rows, halfway through the adder tree
+  logic [S-1:0][KEPT_ROWS-1:0][COLUMN_SUM_WIDTH-1:0] column_partial;
 
   for (genvar column = 0; column < S; column++) begin : g_column_filter
     logic [FILTER_TAPS-1:0][15:0] operand;
@@ -286,13 +296,15 @@ module bpr_interp
     end
 
     assign operand[DELAY_ROWS] = s5_t_biased[column];
-    assign reduced = carry_save(filter_rows(operand, 65535, 32768, s5_py_select), SLOTS + 1, 2);
-    assign column_partial[column][0] = reduced[0][COLUMN_SUM_WIDTH-1:0];
-    assign column_partial[column][1] = reduced[1][COLUMN_SUM_WIDTH-1:0];
+    assign reduced = carry_save(filter_rows(operand, 65535, 32768, s5_py_select), SLOTS + 1, KEPT_ROWS);
+
+    for (genvar row = 0; row < KEPT_ROWS; row++) begin : g_kept
+      assign column_partial[column][row] = reduced[row][COLUMN_SUM_WIDTH-1:0];
+    end
   end
 
   // Stage 6: column filter partial sums
-  logic [S-1:0][1:0][COLUMN_SUM_WIDTH-1:0]   s6_column_partial;
+  logic [S-1:0][KEPT_ROWS-1:0][COLUMN_SUM_WIDTH-1:0] s6_column_partial;
 
   always_ff @(posedge clk) begin
     s6_column_partial <= column_partial;
@@ -301,12 +313,19 @@ module bpr_interp
   // Add and scale p
   logic [S-1:0][PRED_WIDTH-1:0]              prediction;
 
-  always_comb begin
+  for (genvar column = 0; column < S; column++) begin : g_column_sum
+    csa_rows_t                   kept;
+    csa_rows_t                   reduced;
     logic [COLUMN_SUM_WIDTH-1:0] column_sum;
-    for (int column = 0; column < S; column++) begin
-      column_sum = s6_column_partial[column][0] + s6_column_partial[column][1];
-      prediction[column] = column_sum[COLUMN_SUM_WIDTH-1:COLUMN_SHIFT];
+
+    for (genvar row = 0; row < KEPT_ROWS; row++) begin : g_kept
+      assign kept[row] = CSA_WIDTH'(s6_column_partial[column][row]);
     end
+
+    assign kept[CSA_ROWS-1:KEPT_ROWS] = '0;
+    assign reduced = carry_save(kept, KEPT_ROWS, 2);
+    assign column_sum = reduced[0][COLUMN_SUM_WIDTH-1:0] + reduced[1][COLUMN_SUM_WIDTH-1:0];
+    assign prediction[column] = column_sum[COLUMN_SUM_WIDTH-1:COLUMN_SHIFT];
   end
 
   // Stage 7: prediction row

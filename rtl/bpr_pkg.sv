@@ -26,7 +26,7 @@ package bpr_pkg;
 
   // pipeline latencies
   localparam int INTERP_LATENCY = 7;
-  localparam int SATD_LATENCY = 4;
+  localparam int SATD_LATENCY = 5;
 
   // carry-save adder trees
   localparam int CSA_ROWS = 128;

@@ -24,13 +24,15 @@ module bpr_satd
   localparam int LANES = S / POINTS;
   localparam int QUADRANT_COLUMNS = 2;
   localparam int COEFFICIENTS = POINTS * POINTS;
-  localparam int ROW_WIDTH = 16;
+  localparam int HALF_TRANSFORM_WIDTH = 15;
   localparam int ACCUMULATOR_WIDTH = 19;
   localparam int MAGNITUDE_WIDTH = ACCUMULATOR_WIDTH - 1;
   localparam int QUADRANT_WIDTH = 21;
-  localparam int KEPT_ROWS = 4;
+  localparam int MAGNITUDE_ROWS = 18;
+  localparam int NORMAL_WIDTH = QUADRANT_WIDTH - 1;
+  localparam int BLOCK_ROWS = 4;
+  localparam int CARRY_WIDTH = 5;
   localparam int RUNNING_WIDTH = 20;
-  localparam int FINAL_ROWS = LANES * (KEPT_ROWS + 1) + 1;
 
   // A quadrant column is complete after rows 7 and 15 of its beat. Each such event adds its
   // quadrants to a running sum, which restarts at the first event of a block.
@@ -64,17 +66,17 @@ module bpr_satd
   assign satd_valid = last_pipe[SATD_LATENCY-1];
   assign satd_tag = tag_pipe[SATD_LATENCY-1];
 
-  // Transform each group of eight residuals along the row
-  logic [S-1:0][ROW_WIDTH-1:0]                  row_transform;
+  // Run the first two butterfly levels of the row transform, the third is folded into the accumulators
+  logic [S-1:0][HALF_TRANSFORM_WIDTH-1:0]       half_transform;
 
   always_comb begin
-    logic [POINTS-1:0][ROW_WIDTH-1:0] value;
-    logic [ROW_WIDTH-1:0]             first;
+    logic [POINTS-1:0][HALF_TRANSFORM_WIDTH-1:0] value;
+    logic [HALF_TRANSFORM_WIDTH-1:0]             first;
     for (int lane = 0; lane < LANES; lane++) begin
       for (int point = 0; point < POINTS; point++) begin
-        value[point] = ROW_WIDTH'($signed(res_samples[RESIDUAL_WIDTH*(lane*POINTS + point) +: RESIDUAL_WIDTH]));
+        value[point] = HALF_TRANSFORM_WIDTH'($signed(res_samples[RESIDUAL_WIDTH*(lane*POINTS + point) +: RESIDUAL_WIDTH]));
       end
-      for (int span = POINTS / 2; span >= 1; span = span / 2) begin
+      for (int span = POINTS / 2; span >= 2; span = span / 2) begin
         for (int point = 0; point < POINTS; point++) begin
           if ((point & span) == 0) begin
             first = value[point];
@@ -83,13 +85,13 @@ module bpr_satd
           end
         end
       end
-      row_transform[lane*POINTS +: POINTS] = value;
+      half_transform[lane*POINTS +: POINTS] = value;
     end
   end
 
-  // Stage 1: row transform
+  // Stage 1: row transform before its last level
   logic                                         s1_valid;
-  logic [S-1:0][ROW_WIDTH-1:0]                  s1_row_transform;
+  logic [S-1:0][HALF_TRANSFORM_WIDTH-1:0]       s1_half_transform;
   logic [2:0]                                   s1_row;
 
   always_ff @(posedge clk) begin
@@ -101,7 +103,7 @@ module bpr_satd
   end
 
   always_ff @(posedge clk) begin
-    s1_row_transform <= row_transform;
+    s1_half_transform <= half_transform;
     s1_row <= res_row[2:0];
   end
 
@@ -114,7 +116,8 @@ module bpr_satd
     end
   end
 
-  // Accumulate the column transform, one quadrant column per lane and beat
+  // Accumulate the column transform, one quadrant column per lane and beat. Each accumulator adds
+  // the pair of butterfly inputs of its column with one full adder row and one carry-propagate adder.
   typedef logic [POINTS-1:0][POINTS-1:0][ACCUMULATOR_WIDTH-1:0] quadrant_t;
 
   quadrant_t [QUADRANT_COLUMNS-1:0]             accumulator;
@@ -126,11 +129,23 @@ module bpr_satd
     assign previous = accumulator[LANES == QUADRANT_COLUMNS ? lane : 32'(beat_pipe[0])];
 
     always_comb begin
+      logic [ACCUMULATOR_WIDTH-1:0] base;
+      logic [ACCUMULATOR_WIDTH-1:0] even;
+      logic [ACCUMULATOR_WIDTH-1:0] odd;
+      logic [ACCUMULATOR_WIDTH-1:0] sum_row;
+      logic [ACCUMULATOR_WIDTH-1:0] carry_row;
+      logic [ACCUMULATOR_WIDTH:0]   total;
+      logic                         negate_odd;
       for (int output_index = 0; output_index < POINTS; output_index++) begin
         for (int column = 0; column < POINTS; column++) begin
-          accumulated[lane][output_index][column] = (s1_row == 3'd0 ? '0 : previous[output_index][column])
-            + ({ACCUMULATOR_WIDTH{negate[output_index]}} ^ ACCUMULATOR_WIDTH'($signed(s1_row_transform[lane*POINTS + column])))
-            + ACCUMULATOR_WIDTH'(negate[output_index]);
+          negate_odd = negate[output_index] ^ column[0];
+          base = s1_row == 3'd0 ? '0 : previous[output_index][column];
+          even = {ACCUMULATOR_WIDTH{negate[output_index]}} ^ ACCUMULATOR_WIDTH'($signed(s1_half_transform[lane*POINTS + (column & 6)]));
+          odd = {ACCUMULATOR_WIDTH{negate_odd}} ^ ACCUMULATOR_WIDTH'($signed(s1_half_transform[lane*POINTS + (column | 1)]));
+          sum_row = base ^ even ^ odd;
+          carry_row = {(base[ACCUMULATOR_WIDTH-2:0] & even[ACCUMULATOR_WIDTH-2:0]) | (base[ACCUMULATOR_WIDTH-2:0] & odd[ACCUMULATOR_WIDTH-2:0]) | (even[ACCUMULATOR_WIDTH-2:0] & odd[ACCUMULATOR_WIDTH-2:0]), negate[output_index]};
+          total = {sum_row, 1'b1} + {carry_row, negate_odd};
+          accumulated[lane][output_index][column] = total[ACCUMULATOR_WIDTH:1];
         end
       end
     end
@@ -158,7 +173,7 @@ module bpr_satd
   end
 
   // Reduce the absolute values of each completed quadrant, adding the signs in to complete the negation
-  logic [LANES-1:0][KEPT_ROWS-1:0][QUADRANT_WIDTH-1:0] quadrant_partial;
+  logic [LANES-1:0][MAGNITUDE_ROWS-1:0][QUADRANT_WIDTH-1:0] magnitude_partial;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_magnitude
     quadrant_t     complete;
@@ -175,52 +190,79 @@ module bpr_satd
       assign magnitude[COEFFICIENTS + coefficient] = CSA_WIDTH'(value[MAGNITUDE_WIDTH]);
     end
 
-    assign reduced = carry_save(magnitude, 2 * COEFFICIENTS, KEPT_ROWS);
+    assign reduced = carry_save(magnitude, 2 * COEFFICIENTS, MAGNITUDE_ROWS);
 
-    for (genvar row = 0; row < KEPT_ROWS; row++) begin : g_kept
-      assign quadrant_partial[lane][row] = reduced[row][QUADRANT_WIDTH-1:0];
+    for (genvar row = 0; row < MAGNITUDE_ROWS; row++) begin : g_kept
+      assign magnitude_partial[lane][row] = reduced[row][QUADRANT_WIDTH-1:0];
     end
   end
 
   // Stage 3: quadrant partial sums
-  logic [LANES-1:0][KEPT_ROWS-1:0][QUADRANT_WIDTH-1:0] s3_quadrant_partial;
+  logic [LANES-1:0][MAGNITUDE_ROWS-1:0][QUADRANT_WIDTH-1:0] s3_magnitude_partial;
 
   always_ff @(posedge clk) begin
-    s3_quadrant_partial <= quadrant_partial;
+    s3_magnitude_partial <= magnitude_partial;
   end
 
-  // Normalise each quadrant as the sum of its rows shifted down, plus the carry of their low bits
-  // and of the rounding constant, and add the running sum.
+  // Normalise every quadrant as the sum of its rows shifted down by two, plus the carry out of
+  // their low bits and the rounding constant, and reduce the quadrants together.
+  csa_rows_t                                    normal_rows;
+  csa_rows_t                                    block_reduced;
+  logic [CARRY_WIDTH-1:0]                       low_carry;
+
+  always_comb begin
+    logic [6:0] low_sum;
+    normal_rows = '0;
+    low_carry = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      low_sum = 7'd2;
+      for (int row = 0; row < MAGNITUDE_ROWS; row++) begin
+        normal_rows[lane*MAGNITUDE_ROWS + row] = CSA_WIDTH'(s3_magnitude_partial[lane][row][QUADRANT_WIDTH-1:2]);
+        low_sum += 7'(s3_magnitude_partial[lane][row][1:0]);
+      end
+      low_carry += CARRY_WIDTH'(low_sum >> 2);
+    end
+  end
+
+  assign block_reduced = carry_save(normal_rows, LANES * MAGNITUDE_ROWS, BLOCK_ROWS);
+
+  // Stage 4: block partial sums
+  logic [BLOCK_ROWS-1:0][NORMAL_WIDTH-1:0]      s4_block_partial;
+  logic [CARRY_WIDTH-1:0]                       s4_low_carry;
+
+  always_ff @(posedge clk) begin
+    for (int row = 0; row < BLOCK_ROWS; row++) begin
+      s4_block_partial[row] <= block_reduced[row][NORMAL_WIDTH-1:0];
+    end
+    s4_low_carry <= low_carry;
+  end
+
+  // Add the running sum and the low carries
   logic [RUNNING_WIDTH-1:0]                     running_sum;
   csa_rows_t                                    final_rows;
-  csa_rows_t                                    reduced;
+  csa_rows_t                                    final_reduced;
   logic [QUADRANT_WIDTH-1:0]                    block_sum;
 
   always_comb begin
-    logic [3:0] low_sum;
     final_rows = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      low_sum = 4'd2;
-      for (int row = 0; row < KEPT_ROWS; row++) begin
-        final_rows[lane*KEPT_ROWS + row] = CSA_WIDTH'(s3_quadrant_partial[lane][row] >> 2);
-        low_sum += 4'(s3_quadrant_partial[lane][row][1:0]);
-      end
-      final_rows[LANES*KEPT_ROWS + lane] = CSA_WIDTH'(low_sum >> 2);
+    for (int row = 0; row < BLOCK_ROWS; row++) begin
+      final_rows[row] = CSA_WIDTH'(s4_block_partial[row]);
     end
-    final_rows[LANES*(KEPT_ROWS+1)] = CSA_WIDTH'(first_pipe[2] ? '0 : running_sum);
+    final_rows[BLOCK_ROWS] = CSA_WIDTH'(s4_low_carry);
+    final_rows[BLOCK_ROWS+1] = CSA_WIDTH'(first_pipe[SATD_LATENCY-2] ? '0 : running_sum);
   end
 
-  assign reduced = carry_save(final_rows, FINAL_ROWS, 2);
-  assign block_sum = reduced[0][QUADRANT_WIDTH-1:0] + reduced[1][QUADRANT_WIDTH-1:0];
+  assign final_reduced = carry_save(final_rows, BLOCK_ROWS + 2, 2);
+  assign block_sum = final_reduced[0][QUADRANT_WIDTH-1:0] + final_reduced[1][QUADRANT_WIDTH-1:0];
 
   // Keep the running sum until the block's last quadrants
   always_ff @(posedge clk) begin
-    if (done_pipe[2]) begin
+    if (done_pipe[SATD_LATENCY-2]) begin
       running_sum <= block_sum[RUNNING_WIDTH-1:0];
     end
   end
 
-  // Stage 4: saturated SATD
+  // Stage 5: saturated SATD
   always_ff @(posedge clk) begin
     if (block_sum[QUADRANT_WIDTH-1:COST_WIDTH] != '0) begin
       satd <= COST_MAX;

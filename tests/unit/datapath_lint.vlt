@@ -5,10 +5,13 @@ lint_off -rule UNUSEDPARAM -file "*/bpr_pkg.sv"
 lint_off -rule UNUSEDSIGNAL -file "*/bpr_pkg.sv" -match "*function variable*"
 
 // Only the first rows of a carry-save reduction are taken
-lint_off -rule UNUSEDSIGNAL -file "*/bpr_*.sv" -match "*'reduced'*"
+lint_off -rule UNUSEDSIGNAL -file "*/bpr_*.sv" -match "*reduced'*"
 
 // Low bits below the scaling shift only carry into the result
 lint_off -rule UNUSEDSIGNAL -file "*/bpr_interp.sv" -match "*'column_sum'\[5:0\]*"
+
+// Bit 0 of the accumulator adder only carries the second carry-in
+lint_off -rule UNUSEDSIGNAL -file "*/bpr_satd.sv" -match "*'total'\[0\]*"
 
 // The kit's clock gate model brings a timescale and a specify block
 lint_off -rule TIMESCALEMOD

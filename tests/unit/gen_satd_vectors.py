@@ -61,6 +61,10 @@ def make_blocks(rng):
             if (u * 8 + v) % 9 == 0:
                 blocks.append([[LIMIT * HADAMARD[u][i % 8] * HADAMARD[v][j % 8] for j in range(BLOCK)]
                                for i in range(BLOCK)])
+    # bent patterns, every coefficient at the largest magnitude
+    for scale in (LIMIT, -LIMIT, 1000):
+        blocks.append([[scale * (-1 if bin(i & j & 7).count("1") % 2 else 1) for j in range(BLOCK)]
+                       for i in range(BLOCK)])
     for _ in range(8):
         i, j = rng.randrange(BLOCK), rng.randrange(BLOCK)
         block = flat(0)
@@ -83,6 +87,7 @@ def main():
     print("writing %d residual blocks, %d at the ceiling" % (len(blocks), values.count(COST_MAX)))
     for target in (COST_MAX - 1, COST_MAX):
         assert target in values
+    assert max(quadrant_sum(block, 0, 0) for block in blocks) == (64 * 8 * LIMIT + 2) >> 2
     with open(os.path.join(CASES, "unit_satd_residuals.hex"), "w") as out:
         out.write(HEADER)
         out.write("// e rows 0 to 15 of each block, column j at bits 13j+12:13j\n")
