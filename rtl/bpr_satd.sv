@@ -24,7 +24,7 @@ module bpr_satd
   localparam int LANES = S / POINTS;
   localparam int QUADRANT_COLUMNS = 2;
   localparam int COEFFICIENTS = POINTS * POINTS;
-  localparam int HALF_TRANSFORM_WIDTH = 15;
+  localparam int ROW_WIDTH = 16;
   localparam int ACCUMULATOR_WIDTH = 19;
   localparam int MAGNITUDE_WIDTH = ACCUMULATOR_WIDTH - 1;
   localparam int QUADRANT_WIDTH = 21;
@@ -66,17 +66,17 @@ module bpr_satd
   assign satd_valid = last_pipe[SATD_LATENCY-1];
   assign satd_tag = tag_pipe[SATD_LATENCY-1];
 
-  // Run the first two butterfly levels of the row transform, the third is folded into the accumulators
-  logic [S-1:0][HALF_TRANSFORM_WIDTH-1:0]       half_transform;
+  // Transform each group of eight residuals along the row
+  logic [S-1:0][ROW_WIDTH-1:0]                  row_transform;
 
   always_comb begin
-    logic [POINTS-1:0][HALF_TRANSFORM_WIDTH-1:0] value;
-    logic [HALF_TRANSFORM_WIDTH-1:0]             first;
+    logic [POINTS-1:0][ROW_WIDTH-1:0] value;
+    logic [ROW_WIDTH-1:0]             first;
     for (int lane = 0; lane < LANES; lane++) begin
       for (int point = 0; point < POINTS; point++) begin
-        value[point] = HALF_TRANSFORM_WIDTH'($signed(res_samples[RESIDUAL_WIDTH*(lane*POINTS + point) +: RESIDUAL_WIDTH]));
+        value[point] = ROW_WIDTH'($signed(res_samples[RESIDUAL_WIDTH*(lane*POINTS + point) +: RESIDUAL_WIDTH]));
       end
-      for (int span = POINTS / 2; span >= 2; span = span / 2) begin
+      for (int span = POINTS / 2; span >= 1; span = span / 2) begin
         for (int point = 0; point < POINTS; point++) begin
           if ((point & span) == 0) begin
             first = value[point];
@@ -85,13 +85,13 @@ module bpr_satd
           end
         end
       end
-      half_transform[lane*POINTS +: POINTS] = value;
+      row_transform[lane*POINTS +: POINTS] = value;
     end
   end
 
-  // Stage 1: row transform before its last level
+  // Stage 1: row transform
   logic                                         s1_valid;
-  logic [S-1:0][HALF_TRANSFORM_WIDTH-1:0]       s1_half_transform;
+  logic [S-1:0][ROW_WIDTH-1:0]                  s1_row_transform;
   logic [2:0]                                   s1_row;
 
   always_ff @(posedge clk) begin
@@ -103,7 +103,7 @@ module bpr_satd
   end
 
   always_ff @(posedge clk) begin
-    s1_half_transform <= half_transform;
+    s1_row_transform <= row_transform;
     s1_row <= res_row[2:0];
   end
 
@@ -116,8 +116,7 @@ module bpr_satd
     end
   end
 
-  // Accumulate the column transform, one quadrant column per lane and beat. Each accumulator adds
-  // the pair of butterfly inputs of its column with one full adder row and one carry-propagate adder.
+  // Accumulate the column transform, one quadrant column per lane and beat
   typedef logic [POINTS-1:0][POINTS-1:0][ACCUMULATOR_WIDTH-1:0] quadrant_t;
 
   quadrant_t [QUADRANT_COLUMNS-1:0]             accumulator;
@@ -129,23 +128,11 @@ module bpr_satd
     assign previous = accumulator[LANES == QUADRANT_COLUMNS ? lane : 32'(beat_pipe[0])];
 
     always_comb begin
-      logic [ACCUMULATOR_WIDTH-1:0] base;
-      logic [ACCUMULATOR_WIDTH-1:0] even;
-      logic [ACCUMULATOR_WIDTH-1:0] odd;
-      logic [ACCUMULATOR_WIDTH-1:0] sum_row;
-      logic [ACCUMULATOR_WIDTH-1:0] carry_row;
-      logic [ACCUMULATOR_WIDTH:0]   total;
-      logic                         negate_odd;
       for (int output_index = 0; output_index < POINTS; output_index++) begin
         for (int column = 0; column < POINTS; column++) begin
-          negate_odd = negate[output_index] ^ column[0];
-          base = s1_row == 3'd0 ? '0 : previous[output_index][column];
-          even = {ACCUMULATOR_WIDTH{negate[output_index]}} ^ ACCUMULATOR_WIDTH'($signed(s1_half_transform[lane*POINTS + (column & 6)]));
-          odd = {ACCUMULATOR_WIDTH{negate_odd}} ^ ACCUMULATOR_WIDTH'($signed(s1_half_transform[lane*POINTS + (column | 1)]));
-          sum_row = base ^ even ^ odd;
-          carry_row = {(base[ACCUMULATOR_WIDTH-2:0] & even[ACCUMULATOR_WIDTH-2:0]) | (base[ACCUMULATOR_WIDTH-2:0] & odd[ACCUMULATOR_WIDTH-2:0]) | (even[ACCUMULATOR_WIDTH-2:0] & odd[ACCUMULATOR_WIDTH-2:0]), negate[output_index]};
-          total = {sum_row, 1'b1} + {carry_row, negate_odd};
-          accumulated[lane][output_index][column] = total[ACCUMULATOR_WIDTH:1];
+          accumulated[lane][output_index][column] = (s1_row == 3'd0 ? '0 : previous[output_index][column])
+            + ({ACCUMULATOR_WIDTH{negate[output_index]}} ^ ACCUMULATOR_WIDTH'($signed(s1_row_transform[lane*POINTS + column])))
+            + ACCUMULATOR_WIDTH'(negate[output_index]);
         end
       end
     end

@@ -10,9 +10,6 @@ lint_off -rule UNUSEDSIGNAL -file "*/bpr_*.sv" -match "*reduced'*"
 // Low bits below the scaling shift only carry into the result
 lint_off -rule UNUSEDSIGNAL -file "*/bpr_interp.sv" -match "*'column_sum'\[5:0\]*"
 
-// Bit 0 of the accumulator adder only carries the second carry-in
-lint_off -rule UNUSEDSIGNAL -file "*/bpr_satd.sv" -match "*'total'\[0\]*"
-
 // The kit's clock gate model brings a timescale and a specify block
 lint_off -rule TIMESCALEMOD
 lint_off -rule SPECIFYIGN
