@@ -65,7 +65,7 @@ run_stage = mkdir -p $(BUILD)/logs && $(STAGE_ENV) $(OPENROAD) -no_init -exit $(
 COMMON_TCL := flow/setup.tcl $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS := $(BUILD)/synth/1_synth.v $(COMMON_TCL) flow/scan_swap.tcl flow/floorplan.tcl flow/pins.tcl
 PDN_INPUTS := $(BUILD)/floorplan/inputs.key $(COMMON_TCL) flow/pdn.tcl
-PLACE_INPUTS := $(BUILD)/pdn/inputs.key $(COMMON_TCL) flow/place.tcl flow/scan_stitch.tcl flow/layout_image.py
+PLACE_INPUTS := $(BUILD)/pdn/inputs.key $(COMMON_TCL) flow/place.tcl flow/scan_stitch.tcl
 
 floorplan: $(BUILD)/pdn/pdn.odb
 

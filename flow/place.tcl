@@ -13,6 +13,7 @@ set_global_routing_layer_adjustment M2-M7 0.25
 
 # Place timing- and routability-driven
 global_placement -density 0.60 -timing_driven -routability_driven -pad_left 1 -pad_right 1
+write_db $build/place/global.odb
 
 source flow/scan_stitch.tcl
 

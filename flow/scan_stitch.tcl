@@ -57,7 +57,7 @@ proc drive_port {port net} {
   $port connect $net
   if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
     foreach iterm [$old getITerms] {
-      if {[string match TIE* [[$iterm getInst] getMaster] getName]]} {
+      if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
         set tie [$iterm getInst]
       }
     }

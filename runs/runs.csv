@@ -1,2 +1,4 @@
 run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 synth_first,synthesis,,,,,,14564,"113,033 cells at S = 16, 10,100 flops; Liberty area of standard cells"
+synth_modules,synthesis,,,,,,15390,"120,061 cells at S = 16 by module (861f0af), hierarchical"
+synth_rebalanced,synthesis,,,,,,15537,"119,314 cells at S = 16, 11,604 flops (e586388)"

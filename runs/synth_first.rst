@@ -44,5 +44,31 @@ SATD, which scale with S, hold most of the adders. S = 8 is expected to come
 nearer the planned 50,000 cells, so the plan's rule selects S = 8. The outline
 then follows from the scan-swapped netlist at S = 8.
 
-Not checked: the count by module, which a hierarchical synthesis gives
-(``make synth-modules``), is recorded separately.
+By module
+---------
+
+A hierarchical synthesis of commit 861f0af (``make synth-modules``), which
+keeps each unit apart, gives the split. The filters and the SATD, the two units
+whose width is S, hold 88% of the cells.
+
+=====================  =========  ======  ==========
+Module                 Cells      Flops   Area (um2)
+=====================  =========  ======  ==========
+``bpr_interp``         59,269     4,813   7,546
+``bpr_satd``           47,041     2,876   6,045
+``bpr_residual``       6,438      742     799
+``bpr_fill``           2,385      854     360
+``bpr_seq``            2,142      396     271
+``bpr_cost``           1,767      289     244
+``bpr_ring``           789        162     102
+SRAM wrappers          12 x 15    --      12 x 1,519
+Total                  120,061    10,148  33,599
+=====================  =========  ======  ==========
+
+The flat synthesis of commit e586388, after the filter and SATD pipelines were
+rebalanced for the clock, gives 119,314 cells with 11,604 flops. Halving S
+roughly halves the first two rows, which would bring the block to about
+65,000 cells.
+
+The flat and hierarchical counts come from different commits because the RTL
+changed between the runs. Neither run was timed beyond the mapping.

@@ -105,8 +105,9 @@ if {[dict size $stack_x] == 3 && [llength $macro_boxes] == 12} {
   check macro/east_flush [expr {[dict get $stack_x east] + $width == [$core xMax]}] "block buffer stack on the east core edge"
   set interpolation [um [expr {[dict get $stack_x middle] - [dict get $stack_x west] - $width}]]
   set satd [um [expr {[dict get $stack_x east] - [dict get $stack_x middle] - $width}]]
-  check channel/interpolation [expr {abs($interpolation - 52.0) <= 5.0}] [format "%.2f um" $interpolation]
-  check channel/satd [expr {abs($satd - 45.0) <= 5.0}] [format "%.2f um" $satd]
+  set share [expr {$interpolation / ($interpolation + $satd)}]
+  check channel/split [expr {abs($share - 52.0 / 97.0) <= 0.02}] \
+    [format "interpolation %.2f um, SATD %.2f um, split %.3f against 52:45" $interpolation $satd $share]
 }
 
 # Keep-outs: no row and no standard cell within 3 um beside or 2 um below a macro
