@@ -463,7 +463,7 @@ module bpr_tb;
     end
 
     offer = 1'b0;
-    if (fill_tvalid && !fill_tready && fill_mode != SINGLE && sources_running()) begin
+    if (fill_tvalid && !fill_tready && sources_running()) begin
       offer = 1'b1;
     end else if (sources_running() && fill_pos < play_len && (fill_beat > 0 || fill_pos < fill_limit)) begin
       case (fill_mode)
@@ -856,19 +856,27 @@ module bpr_tb;
     wait_results(job_pos);
   endtask
 
+  // allow STATUS its lag, then require it to stay at the count
   task automatic check_status(input string where);
     logic [15:0] value;
     bit lost;
-    for (int attempt = 0; attempt < 12; attempt++) begin
+    int matched;
+    matched = 0;
+    for (int attempt = 0; attempt < 16 && matched < 4; attempt++) begin
       ring_read(ADDR_STATUS, value, lost);
       if (!lost && value == 16'(results_since_reset)) begin
-        $display("[%0d] STATUS reads %0d %s", core_cycle, value, where);
-        return;
+        matched++;
+      end else if (matched > 0) begin
+        break;
       end
-      wait_ring(4);
+      wait_ring(3);
     end
-    report_error($sformatf("STATUS reads %0d %s, %0d results were sent since the last core reset",
-                           value, where, results_since_reset));
+    if (matched == 4) begin
+      $display("[%0d] STATUS reads %0d %s", core_cycle, value, where);
+    end else begin
+      report_error($sformatf("STATUS reads %0d %s, %0d results were sent since the last core reset",
+                             value, where, results_since_reset));
+    end
   endtask
 
   task automatic check_register(input logic [7:0] addr, input logic [15:0] expected, input string what);
@@ -1406,13 +1414,13 @@ module bpr_tb;
     finish_run("after the ring writes");
   endtask
 
-  // every neighbour holds valid or ready for exactly one pixel clock cycle
+  // offer each job and take each result in exactly one pixel clock cycle
   task automatic run_phase();
     load_reset_set();
     fill_mode = SINGLE;
     job_mode = SINGLE;
     result_mode = SINGLE;
-    phase("valid and ready for exactly one 594 MHz cycle on every core port");
+    phase("job_valid and result_ready for exactly one 594 MHz cycle, one fill beat every other cycle");
     open_sources();
     play_reset_set(3);
     wait_results(2);
