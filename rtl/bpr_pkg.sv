@@ -3,7 +3,7 @@
 package bpr_pkg;
 
   // sizing
-  localparam int SAMPLES_PER_CYCLE = 16;
+  localparam int SAMPLES_PER_CYCLE = 8;
   localparam int BEATS_PER_ROW = 16 / SAMPLES_PER_CYCLE;
   localparam int BEAT_WIDTH = 1;
 
