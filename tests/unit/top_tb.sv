@@ -193,6 +193,32 @@ module top_tb;
     end
   end
 
+  // Check the buffer order: target rows written two cycles ahead of a read,
+  // and formation reading a slot only after its last write
+  longint target_written [16];
+  longint slot_written [2][4];
+
+  always @(posedge core_clk) begin
+    if (dut.target_wr_req) begin
+      target_written[dut.target_wr_addr[3:0]] = cycle;
+    end
+    if (dut.target_rd_req && cycle - target_written[dut.target_rd_addr[3:0]] < 2) begin
+      $display("FAIL cycle %0d: target row %0d read %0d cycles after its write", cycle,
+               dut.target_rd_addr, cycle - target_written[dut.target_rd_addr[3:0]]);
+      errors = errors + 1;
+    end
+    for (int list = 0; list < 2; list++) begin
+      if (dut.pred_wr_req[list]) begin
+        slot_written[list][dut.pred_wr_addr[5:4]] = cycle;
+      end
+      if (dut.pred_rd_req[list] && slot_written[list][dut.pred_rd_addr[5:4]] >= cycle) begin
+        $display("FAIL cycle %0d: formation reads list %0d slot %0d while it is written", cycle,
+                 list, dut.pred_rd_addr[5:4]);
+        errors = errors + 1;
+      end
+    end
+  end
+
   task automatic finish_run();
     longint period;
     for (int job = 1; job < job_count; job++) begin
