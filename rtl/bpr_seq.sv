@@ -103,8 +103,6 @@ module bpr_seq
     DONE
   } state_t;
 
-  typedef logic signed [V-1:0] component_t;
-  typedef logic signed [V:0] wide_t;
 
   // Offset of candidate index along one axis, in quarter samples
   function automatic logic signed [3:0] step_offset(input logic [3:0] index, input logic [1:0] step,
@@ -139,6 +137,20 @@ module bpr_seq
       end
     end
     return slot;
+  endfunction
+
+  // Offset a centre and clamp it to the vector range
+  // The window bound never binds, because a list moves at most 14 quarter
+  // samples from its job vector, so only the 12-bit bound is applied.
+  function automatic logic [2*V-1:0] shifted(input logic [2*V-1:0] centre, input logic signed [3:0] offset_x,
+                                             input logic signed [3:0] offset_y);
+    logic [2*V-1:0] vector;
+    logic signed [V:0] wanted;
+    for (int axis = 0; axis < 2; axis++) begin
+      wanted = (V + 1)'(signed'(centre[axis*V +: V])) + (V + 1)'(axis == 0 ? offset_x : offset_y);
+      vector[axis*V +: V] = wanted[V] == wanted[V-1] ? wanted[V-1:0] : {wanted[V], {(V - 1){!wanted[V]}}};
+    end
+    return vector;
   endfunction
 
   // port registers
@@ -182,9 +194,14 @@ module bpr_seq
   logic load_new_pass;
   logic load_new_step;
   logic load_list;
-  logic [2*V-1:0] load_centre;
-  logic [3:0] load_index;
-  logic [1:0] load_step;
+  logic signed [3:0] next_offset_q [2];
+  logic signed [3:0] step_offset_q;
+  logic [2*V-1:0] next_vec_q;
+  logic [4:0] next_origin_q [2];
+  logic [2*V-1:0] pass_vec_q;
+  logic [4:0] pass_origin_q [2];
+  logic [2*V-1:0] step_vec;
+  logic [4:0] step_origin [2];
   logic [2*V-1:0] load_vector;
   logic [4:0] load_origin [2];
 
@@ -297,32 +314,41 @@ module bpr_seq
 
   assign load_list = load_new_pass ? !list_q : list_q;
 
+  // Prepare the next candidate of the step and the next pass's centre
+  // These do not depend on the winner, so they are registered in three
+  // steps ahead of the load. Only the step's first candidate is offset in
+  // the load cycle, by the next step's size, which is also registered.
+  always_ff @(posedge clk) begin
+    for (int axis = 0; axis < 2; axis++) begin
+      next_offset_q[axis] <= step_offset(index_q + 4'd1, step_q, axis == 1);
+      next_origin_q[axis] <= next_vec_q[axis*V+2 +: 5] - base_q[list_q][axis];
+      pass_origin_q[axis] <= pass_vec_q[axis*V+2 +: 5] - base_q[!list_q][axis];
+    end
+    step_offset_q <= -(4'sd2 >>> step_q);
+    next_vec_q <= shifted(centre_q, next_offset_q[0], next_offset_q[1]);
+    pass_vec_q <= cur_vec_q[!list_q];
+  end
+
+  // Offset the winner for the step's first candidate
+  assign step_vec = shifted(best_vector, step_offset_q, step_offset_q);
+
   always_comb begin
-    if (load_new_pass) begin
-      load_centre = cur_vec_q[!list_q];
-      load_index = 4'd0;
-      load_step = 2'd0;
-    end else if (load_new_step) begin
-      load_centre = best_vector;
-      load_index = 4'd1;
-      load_step = step_q + 2'd1;
-    end else begin
-      load_centre = centre_q;
-      load_index = index_q + 4'd1;
-      load_step = step_q;
+    for (int axis = 0; axis < 2; axis++) begin
+      step_origin[axis] = step_vec[axis*V+2 +: 5] - base_q[list_q][axis];
     end
   end
 
-  // Offset the candidate and clamp it to the vector range
-  // The window bound never binds, because a list moves at most 14 quarter
-  // samples from its job vector, so only the 12-bit bound is applied.
-  for (genvar axis = 0; axis < 2; axis++) begin : g_axis
-    wide_t wanted;
-    component_t clamped;
-    assign wanted = wide_t'(component_t'(load_centre[axis*V +: V])) + wide_t'(step_offset(load_index, load_step, axis == 1));
-    assign clamped = wanted[V] == wanted[V-1] ? wanted[V-1:0] : {wanted[V], {(V - 1){!wanted[V]}}};
-    assign load_vector[axis*V +: V] = clamped;
-    assign load_origin[axis] = clamped[6:2] - base_q[load_list][axis];
+  always_comb begin
+    if (load_new_pass) begin
+      load_vector = pass_vec_q;
+      load_origin = pass_origin_q;
+    end else if (load_new_step) begin
+      load_vector = step_vec;
+      load_origin = step_origin;
+    end else begin
+      load_vector = next_vec_q;
+      load_origin = next_origin_q;
+    end
   end
 
   // Place each list's window at job start
@@ -458,10 +484,14 @@ module bpr_seq
       if (load_new_pass && !init_q) begin
         pass_q <= pass_q + 2'd1;
       end
-      step_q <= load_step;
-      index_q <= load_index;
+      step_q <= load_new_pass ? 2'd0 : step_q + 2'(load_new_step);
+      index_q <= load_new_pass ? 4'd0 : load_new_step ? 4'd1 : index_q + 4'd1;
       slot_q <= free_slot(best_slot, slot_q);
-      centre_q <= load_centre;
+      if (load_new_pass) begin
+        centre_q <= pass_vec_q;
+      end else if (load_new_step) begin
+        centre_q <= best_vector;
+      end
       cand_vec_q <= load_vector;
       rd_x0 <= load_origin[0];
       rd_px <= load_vector[1:0];
