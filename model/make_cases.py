@@ -258,6 +258,8 @@ def flat_set(generator):
                        "flat residual of 33 levels")]
     cases.append(motion_case(generator, DEFAULT_LAMBDA, 2, noise=24, note="noise-like residual"))
     cases.append(search(lambda: tie_case(generator), decisive_tie, limit=400))
+    cases.append(flat_case(generator, -200, (flat_picture(400), flat_picture(420)),
+                           "flat residual of -200 levels, a coefficient above 8,192"))
     return cases
 
 
