@@ -73,8 +73,6 @@ module bpr_cost
   logic [1:0] pend_slot_q;
   logic pend_final_q;
 
-  logic satd_valid_q;
-  logic [COST_WIDTH-1:0] satd_q;
   logic [COST_WIDTH:0] cost_sum;
   logic cost_valid_q;
   logic [COST_WIDTH-1:0] cost_q;
@@ -141,27 +139,16 @@ module bpr_cost
     end
   end
 
-  // Carry the SATD to the cost stage
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      satd_valid_q <= 1'b0;
-    end else begin
-      satd_valid_q <= satd_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    satd_q <= satd;
-  end
-
-  // Add and saturate the cost
-  assign cost_sum = satd_q + weighted_q;
+  // Add and saturate the cost as the SATD arrives
+  // The SATD's own output register is the transport stage, so the sum is
+  // formed on arrival and the compare in the next cycle sees registers only.
+  assign cost_sum = satd + weighted_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       cost_valid_q <= 1'b0;
     end else begin
-      cost_valid_q <= satd_valid_q;
+      cost_valid_q <= satd_valid;
     end
   end
 
@@ -203,7 +190,7 @@ module bpr_cost
   // Check that one candidate is pending at a time
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(cand_load && (satd_valid || satd_valid_q || cost_valid_q)));
+      assert (!(cand_load && (satd_valid || cost_valid_q)));
     end
   end
 

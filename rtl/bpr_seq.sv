@@ -80,7 +80,7 @@ module bpr_seq
 
   // Cycle of the winner register after a step's last read, and the distance
   // from a centre's first read to its first formation read.
-  localparam int WINNER_CYCLE = INTERP_LATENCY + SATD_LATENCY + 4;
+  localparam int WINNER_CYCLE = INTERP_LATENCY + SATD_LATENCY + 3;
   localparam int FORM_DELAY = FIRST_REAL_ROW * B + INTERP_LATENCY - 2;
   localparam int PASS_GAP = (WINNER_CYCLE + 1 - FORM_DELAY > 1) ? WINNER_CYCLE + 1 - FORM_DELAY : 1;
   localparam int DELAY = INTERP_LATENCY - 1;

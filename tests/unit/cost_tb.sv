@@ -101,8 +101,10 @@ module cost_tb;
     endcase
   endfunction
 
+  // Move to just after a later clock edge, where inputs change and outputs are read
   task automatic tick(input int cycles);
     repeat (cycles) @(posedge clk);
+    #1;
   endtask
 
   // Run one step of candidates and check the winner
@@ -117,21 +119,21 @@ module cost_tb;
     logic [17:0] value;
     logic [1:0] slot;
     first = integer_step ? 0 : 1;
-    cand_list <= 1'($urandom_range(1));
+    cand_list = 1'($urandom_range(1));
     fixed = {draw_component(), draw_component()};
     for (int index = first; index <= 8; index++) begin
       vector = {draw_component(), draw_component()};
       slot = 2'($urandom_range(3));
       value = $urandom_range(3) == 0 ? repeat_satd : draw_satd();
-      @(posedge clk);
-      cand_load <= 1'b1;
-      cand_vector <= vector;
-      fixed_vector <= fixed;
-      cand_index <= 4'(index);
-      cand_slot <= slot;
-      cand_final <= index == 8;
-      @(posedge clk);
-      cand_load <= 1'b0;
+      tick(1);
+      cand_load = 1'b1;
+      cand_vector = vector;
+      fixed_vector = fixed;
+      cand_index = 4'(index);
+      cand_slot = slot;
+      cand_final = index == 8;
+      tick(1);
+      cand_load = 1'b0;
       predictor_offset = cand_list ? 24 : 0;
       bits = code_bits(component(vector, 0) - component(predictors[predictor_offset +: 24], 0))
            + code_bits(component(vector, 1) - component(predictors[predictor_offset +: 24], 1))
@@ -140,14 +142,16 @@ module cost_tb;
       cost = int'(value) + ((int'(lambda) * bits) >> 4);
       if (cost > 262143) cost = 262143;
       tick(SATD_DELAY - 2);
-      satd_valid <= 1'b1;
-      satd <= value;
-      @(posedge clk);
-      satd_valid <= 1'b0;
+      satd_valid = 1'b1;
+      satd = value;
+      tick(1);
+      satd_valid = 1'b0;
 
-      // Check the cost and the winner just after the compare edge
-      @(posedge clk iff dut.cost_valid_q);
-      #1;
+      // Check the cost once it is registered, and the winner after the compare
+      if (!dut.cost_valid_q) begin
+        $display("FAIL candidate %0d: no cost", index);
+        errors++;
+      end
       if (int'(dut.cost_q) != cost) begin
         $display("FAIL candidate %0d cost %0d, expected %0d (satd %0d bits %0d lambda %0d)",
                  index, dut.cost_q, cost, value, bits, lambda);
@@ -160,6 +164,7 @@ module cost_tb;
         best_vec = vector;
         best_s = slot;
       end
+      tick(1);
       if (step_done != (index == 8)) begin
         $display("FAIL candidate %0d: step_done %0d", index, step_done);
         errors++;
@@ -175,6 +180,12 @@ module cost_tb;
   endtask
 
   initial begin
+    #(64'd2_000_000_000);
+    $display("FAIL cost: watchdog");
+    $finish;
+  end
+
+  initial begin
     int best;
     logic [23:0] best_vec;
     logic [1:0] best_s;
@@ -183,14 +194,14 @@ module cost_tb;
     best_vec = '0;
     best_s = '0;
     tick(4);
-    rst <= 1'b0;
+    rst = 1'b0;
     for (int job = 0; job < STEPS / 3; job++) begin
-      @(posedge clk);
-      job_load <= 1'b1;
-      lambda <= draw_lambda();
-      predictors <= {draw_component(), draw_component(), draw_component(), draw_component()};
-      @(posedge clk);
-      job_load <= 1'b0;
+      tick(1);
+      job_load = 1'b1;
+      lambda = draw_lambda();
+      predictors = {draw_component(), draw_component(), draw_component(), draw_component()};
+      tick(1);
+      job_load = 1'b0;
       repeat_satd = draw_satd();
       run_step(1'b1, best, best_vec, best_s, repeat_satd);
       run_step(1'b0, best, best_vec, best_s, repeat_satd);

@@ -1,10 +1,10 @@
 #!/bin/sh
 # Build the block harness and run it on every case set
-# S=8 runs it with the package at eight samples per cycle, PLUSARGS adds
+# S=8 or S=16 overrides the package's samples per cycle, PLUSARGS adds
 # stalls (+result_stall=PERCENT +fill_stall=PERCENT), CASES picks sets.
 set -e
 cd "$(dirname "$0")/../.."
-samples=${S:-16}
+samples=${S:-$(sed -n 's/.*SAMPLES_PER_CYCLE = \([0-9]*\);.*/\1/p' rtl/bpr_pkg.sv)}
 build=build/unit/top_s$samples
 mkdir -p "$build"
 sed "s/SAMPLES_PER_CYCLE = [0-9]*;/SAMPLES_PER_CYCLE = $samples;/" rtl/bpr_pkg.sv > "$build/bpr_pkg.sv"
