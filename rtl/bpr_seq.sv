@@ -103,7 +103,6 @@ module bpr_seq
     DONE
   } state_t;
 
-
   // Offset of candidate index along one axis, in quarter samples
   function automatic logic signed [3:0] step_offset(input logic [3:0] index, input logic [1:0] step,
                                                     input logic vertical);

@@ -1,7 +1,8 @@
 #!/bin/sh
 # Build the block harness and run it on every case set
 # S=8 or S=16 overrides the package's samples per cycle, PLUSARGS adds
-# stalls (+result_stall=PERCENT +fill_stall=PERCENT), CASES picks sets.
+# stalls (+result_stall=PERCENT +fill_stall=PERCENT +result_hold=CYCLES),
+# CASES picks sets.
 set -e
 cd "$(dirname "$0")/../.."
 samples=${S:-$(sed -n 's/.*SAMPLES_PER_CYCLE = \([0-9]*\);.*/\1/p' rtl/bpr_pkg.sv)}

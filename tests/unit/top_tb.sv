@@ -78,6 +78,8 @@ module top_tb;
   string case_name;
   int job_count;
   int result_stall;
+  int result_hold;
+  longint result_cycle = 0;
   int fill_stall;
   logic [31:0] count_mem [1];
   logic [127:0] job_mem [MAX_JOBS];
@@ -123,6 +125,7 @@ module top_tb;
           $display("[%0d] job %0d result %024x matches", cycle, result_index, result_data);
         end
         result_index = result_index + 1;
+        result_cycle = cycle;
         if (result_index == job_count) begin
           finish_run();
         end
@@ -133,7 +136,7 @@ module top_tb;
       fill_tlast <= fill_mem[fill_index][258];
       job_valid <= job_index < job_count && settings_ready && settings_job == job_index;
       job_data <= job_mem[job_index][95:0];
-      result_ready <= $urandom_range(99) >= result_stall;
+      result_ready <= $urandom_range(99) >= result_stall && cycle - result_cycle >= result_hold;
     end
     pixel_phase <= core_rst_n ? !pixel_phase : 1'b0;
   end
@@ -244,12 +247,14 @@ module top_tb;
     if (!$value$plusargs("case=%s", case_name)) case_name = "r1_phase0";
     if (!$value$plusargs("result_stall=%d", result_stall)) result_stall = 0;
     if (!$value$plusargs("fill_stall=%d", fill_stall)) fill_stall = 0;
+    if (!$value$plusargs("result_hold=%d", result_hold)) result_hold = 0;
     $readmemh({"tests/cases/", case_name, ".count.hex"}, count_mem);
     job_count = int'(count_mem[0]);
     $readmemh({"tests/cases/", case_name, ".jobs.hex"}, job_mem, 0, job_count - 1);
     $readmemh({"tests/cases/", case_name, ".results.hex"}, expect_mem, 0, job_count - 1);
     $readmemh({"tests/cases/", case_name, ".fill.hex"}, fill_mem, 0, job_count * BLOCK_BEATS - 1);
-    $display("case %s: %0d jobs, result stall %0d%%, fill stall %0d%%", case_name, job_count, result_stall, fill_stall);
+    $display("case %s: %0d jobs, result stall %0d%%, fill stall %0d%%, result hold %0d cycles", case_name, job_count,
+             result_stall, fill_stall, result_hold);
     #20000;
     ring_rst_n = 1'b1;
     @(posedge core_clk);
