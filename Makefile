@@ -35,7 +35,7 @@ ORFS_ARGS := -C $(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONFIG) NUM_CORES=$(THREADS)
 ORFS := $(MAKE) --no-print-directory $(ORFS_ARGS) WORK_HOME=$(CURDIR)/$(BUILD)/orfs
 ORFS_RESULTS := $(BUILD)/orfs/results/asap7/$(DESIGN)/base
 ORFS_REPORTS := $(BUILD)/orfs/reports/asap7/$(DESIGN)/base
-SYNTH_INPUTS := $(VERILOG_FILES) flow/config.mk $(wildcard constraints/*.sdc)
+SYNTH_INPUTS := $(VERILOG_FILES) flow/config.mk
 
 synth: $(BUILD)/synth/1_synth.v
 

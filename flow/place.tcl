@@ -11,27 +11,31 @@ file mkdir $build/place $build/reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
-# Place timing- and routability-driven
-global_placement -density 0.60 -timing_driven -routability_driven -pad_left 1 -pad_right 1
+# Place timing-driven
+global_placement -density 0.60 -timing_driven -pad_left 1 -pad_right 1
 write_db $build/place/global.odb
 
 source flow/scan_stitch.tcl
 
-# Repair slew, capacitance and fanout on the placed netlist, then legalize
+# Buffer every port but the clocks, and repair slew, capacitance and fanout. Both modes hold
+# scan_en constant, so lift its case analysis while the repair sees its 11,000 loads.
+unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# Legalize
 detailed_placement
 check_placement -verbose
-
 write_db $build/place/placed.odb
 
-# Report congestion from a global route
-global_route -allow_congestion -congestion_report_file $build/reports/place_congestion.rpt
-estimate_parasitics -global_routing
-
-# Report timing at the slow corner
+# Report timing at the slow corner and hold at the fast one, before the clock tree
+estimate_parasitics -placement
 report_checks -corner slow -path_delay max -group_path_count 10 -fields {slew cap fanout} \
   -format full_clock_expanded > $build/reports/place_setup.rpt
+report_checks -corner slow -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+  -format end > $build/reports/place_setup_endpoints.rpt
 report_checks -corner fast -path_delay min -group_path_count 10 -fields {slew cap fanout} \
   > $build/reports/place_hold.rpt
 report_wns -max
@@ -45,3 +49,7 @@ gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/*" visible true
 save_image -width 800 $build/place/placed.png
+
+# Report congestion from a global route, leaving out the unbuilt clock and scan enable nets
+global_route -allow_congestion -congestion_iterations 10 -skip_large_fanout_nets 1000 \
+  -congestion_report_file $build/reports/place_congestion.rpt

@@ -56,13 +56,9 @@ proc drive_port {port net} {
   $port disconnect
   $port connect $net
   if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
-    foreach iterm [$old getITerms] {
-      if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-        set tie [$iterm getInst]
-      }
-    }
-    if {[llength [$old getITerms]] == 1 && [info exists tie]} {
-      odb::dbInst_destroy $tie
+    set loads [$old getITerms]
+    if {[llength $loads] == 1 && [string match TIE* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+      odb::dbInst_destroy [[lindex $loads 0] getInst]
       odb::dbNet_destroy $old
     }
   }
@@ -78,7 +74,7 @@ dict for {domain indices} $chains {
     set scan_in [$block findBTerm "scan_in\[$index\]"]
     set previous [$scan_in getNet]
     if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "scan_in\[$index\]"]
+      set previous [odb::dbNet_create $block "scan_in_$index"]
       $scan_in connect $previous
     }
     foreach flop [lrange $flops $first $last] {

@@ -2,3 +2,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 synth_first,synthesis,,,,,,14564,"113,033 cells at S = 16, 10,100 flops; Liberty area of standard cells"
 synth_modules,synthesis,,,,,,15390,"120,061 cells at S = 16 by module (861f0af), hierarchical"
 synth_rebalanced,synthesis,,,,,,15537,"119,314 cells at S = 16, 11,604 flops (e586388)"
+sizing,synthesis,,,,,,,"S = 8 chosen: 75,718 cells against 115,804 at S = 16 (e586388)"
+place_s16,placement,-1034.5,-1903908,-16.5,,,37691,"S = 16 (e586388), ideal clocks, placement parasitics; global route stopped"

@@ -100,7 +100,7 @@ foreach {side orientation wrappers} $stacks {
   dict set stack_x $side $x
 }
 if {[dict size $stack_x] == 3 && [llength $macro_boxes] == 12} {
-  set width [[lindex $macro_boxes 0] dx]
+  set width [[lindex $macro_boxes 0] getDX]
   check macro/west_flush [expr {[dict get $stack_x west] == [$core xMin]}] "bank a stack on the west core edge"
   check macro/east_flush [expr {[dict get $stack_x east] + $width == [$core xMax]}] "block buffer stack on the east core edge"
   set interpolation [um [expr {[dict get $stack_x middle] - [dict get $stack_x west] - $width}]]
@@ -211,26 +211,45 @@ proc clock_port {net} {
   return none
 }
 
+# Find the next chain element on a net, through the buffers that repair put in: the SI pin of
+# a scan flop, or the chain's scan_out port
+proc next_in_chain {net port} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$port in [lmap bterm [$net getBTerms] {$bterm getName}]} {
+      return port
+    }
+    foreach iterm [$net getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set inst [$iterm getInst]
+      if {$pin eq "SI"} {
+        return $inst
+      }
+      if {$pin eq "A" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return ""
+}
+
 proc trace_chain {index} {
   global block
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
   set length 0
   set clocks {}
   while {$net ne "NULL" && $length < 100000} {
-    if {"scan_out\[$index\]" in [lmap bterm [$net getBTerms] {$bterm getName}]} {
+    set next [next_in_chain $net "scan_out\[$index\]"]
+    if {$next eq "port"} {
       return [list $length [lsort -unique $clocks]]
     }
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        set flop [$iterm getInst]
-        lappend clocks [clock_port [[$flop findITerm CLK] getNet]]
-        set next [[$flop findITerm QN] getNet]
-        incr length
-        break
-      }
+    if {$next eq ""} {
+      break
     }
-    set net $next
+    lappend clocks [clock_port [[$next findITerm CLK] getNet]]
+    set net [[$next findITerm QN] getNet]
+    incr length
   }
   return [list 0 {}]
 }
