@@ -7,6 +7,7 @@ module bpr_residual
 ) (
   input  logic                                          clk,
   input  logic                                          rst,
+  input  logic                                          scan_en,
 
   // prediction stream
   input  logic                                          pred_valid,
@@ -66,6 +67,7 @@ module bpr_residual
   logic [3:0] form_row_q;
   logic [255:0] form_pred;
   logic [255:0] target_q;
+  logic target_clk;
 
   logic [255:0] target_row;
 
@@ -77,15 +79,25 @@ module bpr_residual
   assign tag_real = pred_tag[TAG_REAL];
   assign last_beat = pred_beat == BEAT_WIDTH'(BEATS_PER_ROW - 1);
 
-  // Assemble the stored prediction row
+  // Assemble the stored prediction row, one group of columns per beat
   for (genvar beat = 0; beat < BEATS_PER_ROW; beat++) begin : g_pred_beat
+    logic row_enable;
+    logic row_clk;
+
+    assign row_enable = pred_valid && (BEATS_PER_ROW == 1 || pred_beat == BEAT_WIDTH'(beat));
+
+    bpr_clock_gate u_row_gate (
+      .clk       (clk),
+      .enable    (row_enable),
+      .scan_en   (scan_en),
+      .gated_clk (row_clk)
+    );
+
     for (genvar lane = 0; lane < S; lane++) begin : g_pred_lane
       localparam int COLUMN = beat * S + lane;
-      always_ff @(posedge clk) begin
-        if (BEATS_PER_ROW == 1 || pred_beat == BEAT_WIDTH'(beat)) begin
-          pred_wr_data[COLUMN*LANE_WIDTH +: LANE_WIDTH] <=
-            STORED_WIDTH'(pred_t'(pred_samples[lane*PRED_WIDTH +: PRED_WIDTH]) - pred_t'(8192));
-        end
+      always_ff @(posedge row_clk) begin
+        pred_wr_data[COLUMN*LANE_WIDTH +: LANE_WIDTH] <=
+          STORED_WIDTH'(pred_t'(pred_samples[lane*PRED_WIDTH +: PRED_WIDTH]) - pred_t'(8192));
       end
     end
   end
@@ -121,15 +133,20 @@ module bpr_residual
   assign form_pred = form_list_q ? pred_l1_rd_data : pred_l0_rd_data;
 
   // Hold the target row over every beat of the row it serves
+  bpr_clock_gate u_target_gate (
+    .clk       (clk),
+    .enable    (form_data_q),
+    .scan_en   (scan_en),
+    .gated_clk (target_clk)
+  );
+
   for (genvar column = 0; column < BLOCK_SIZE; column++) begin : g_target
     logic signed [17:0] original;
     logic signed [17:0] prediction;
     assign original = 18'(orig_rd_data[column*SAMPLE_WIDTH +: SAMPLE_WIDTH]);
     assign prediction = 18'(stored_t'(form_pred[column*LANE_WIDTH +: LANE_WIDTH])) + 18'sd8192;
-    always_ff @(posedge clk) begin
-      if (BEATS_PER_ROW == 1 || form_data_q) begin
-        target_q[column*LANE_WIDTH +: LANE_WIDTH] <= LANE_WIDTH'(((original <<< 5) - prediction + 18'sd1) >>> 1);
-      end
+    always_ff @(posedge target_clk) begin
+      target_q[column*LANE_WIDTH +: LANE_WIDTH] <= LANE_WIDTH'(((original <<< 5) - prediction + 18'sd1) >>> 1);
     end
   end
 

@@ -7,6 +7,7 @@ module bpr_seq
 ) (
   input  logic                        clk,
   input  logic                        rst,
+  input  logic                        scan_en,
 
   // pixel clock phase
   input  logic                        pixel_phase,
@@ -160,6 +161,7 @@ module bpr_seq
   logic accept;
   logic taken;
   logic result_load;
+  logic result_clk;
   logic idle_after;
 
   // job state
@@ -271,10 +273,15 @@ module bpr_seq
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (result_load) begin
-      result_data <= {30'd0, best_cost, cur_vec_q[1], cur_vec_q[0]};
-    end
+  bpr_clock_gate u_result_gate (
+    .clk       (clk),
+    .enable    (result_load),
+    .scan_en   (scan_en),
+    .gated_clk (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_data <= {30'd0, best_cost, cur_vec_q[1], cur_vec_q[0]};
   end
 
   // Track the stream position

@@ -207,6 +207,7 @@ module rusizi_bpr
   ) u_seq (
     .clk                (core_clk),
     .rst                (rst),
+    .scan_en            (scan_en),
     .pixel_phase        (pixel_phase),
     .xfer_edge          (xfer_edge),
     .job_valid          (job_valid),
@@ -284,6 +285,7 @@ module rusizi_bpr
   ) u_residual (
     .clk             (core_clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .pred_valid      (pred_valid),
     .pred_beat       (pred_beat),
     .pred_samples    (pred_samples),
