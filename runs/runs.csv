@@ -4,3 +4,4 @@ synth_modules,synthesis,,,,,,15390,"120,061 cells at S = 16 by module (861f0af),
 synth_rebalanced,synthesis,,,,,,15537,"119,314 cells at S = 16, 11,604 flops (e586388)"
 sizing,synthesis,,,,,,,"S = 8 chosen: 75,718 cells against 115,804 at S = 16 (e586388)"
 place_s16,placement,-1034.5,-1903908,-16.5,,,37691,"S = 16 (e586388), ideal clocks, placement parasitics; global route stopped"
+synth_s8,synthesis,,,,,,9831,"75,195 cells at S = 8 (bb50126), 9,735 flops, 10 clock gates"

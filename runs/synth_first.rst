@@ -72,3 +72,21 @@ roughly halves the first two rows, which would bring the block to about
 
 The flat and hierarchical counts come from different commits because the RTL
 changed between the runs. Neither run was timed beyond the mapping.
+
+After the change to S = 8
+-------------------------
+
+Commit 1983d28 set ``SAMPLES_PER_CYCLE`` to 8. The flat synthesis of commit
+bb50126 with the same settings gives:
+
+=================================  ===========  ===========  ===========
+Figure                             Planned      S = 16       S = 8
+=================================  ===========  ===========  ===========
+Cells (macros included)            50,000       119,314      75,195
+Flops                              10,200       11,604       9,735
+Clock gates                        --           6            10
+Standard cell area (Liberty)       9,400 um2    15,537 um2   9,831 um2
+Scan-swapped cell area (LEF)       9,400 um2    15,954 um2   10,539 um2
+=================================  ===========  ===========  ===========
+
+Of the 75,195 cells, 17,122 are LVT (the flops among them) and 58,061 RVT.
