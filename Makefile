@@ -59,7 +59,7 @@ synth-modules:
 	cp $(BUILD)/modules/reports/asap7/$(DESIGN)/base/synth_stat.txt $(BUILD)/synth/synth_modules.txt
 
 # Own OpenROAD stages
-STAGE_ENV := THREADS=$(THREADS) BUILD=$(BUILD)
+STAGE_ENV := THREADS=$(THREADS) BUILD=$(BUILD) QT_QPA_PLATFORM=offscreen
 run_stage = mkdir -p $(BUILD)/logs && $(STAGE_ENV) $(OPENROAD) -no_init -exit $(1) 2>&1 | tee $(BUILD)/logs/$(2).log
 
 COMMON_TCL := flow/setup.tcl $(wildcard constraints/*.sdc)
