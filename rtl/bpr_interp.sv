@@ -32,7 +32,8 @@ module bpr_interp
   localparam int ROW_SUM_WIDTH = 18;
   localparam int COLUMN_SUM_WIDTH = 23;
   localparam int COLUMN_SHIFT = 6;
-  localparam int KEPT_ROWS = 4;
+  localparam int KEPT_ROWS = 3;
+  localparam int SLOT_GROUPS = 2;
 
   // Signed power-of-two digits of the taps by phase, one adder tree row per slot
   localparam int SLOTS = 16;
@@ -82,24 +83,28 @@ module bpr_interp
   localparam int NEGATIVE_WEIGHT [4] = '{negative_weight(0), negative_weight(1), negative_weight(2), negative_weight(3)};
 
   // An operand u stands for u - bias and a negative digit takes the complement mask - u,
-  // so that every row is non-negative. One constant row per phase restores the sum.
-  function automatic csa_rows_t filter_rows(input logic [FILTER_TAPS-1:0][15:0] operand, input int mask, input int bias, input logic [3:0] phase);
+  // so that every row is non-negative. One constant row per phase restores the sum. Each group
+  // of slots takes its own copy of the one-hot phase.
+  function automatic csa_rows_t filter_rows(input logic [FILTER_TAPS-1:0][15:0] operand, input int mask, input int bias,
+                                            input logic [SLOT_GROUPS-1:0][3:0] phase);
     csa_rows_t rows;
     logic [CSA_WIDTH-1:0] term;
+    logic [3:0] slot_phase;
     rows = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_phase = phase[slot*SLOT_GROUPS/SLOTS];
       for (int index = 0; index < 4; index++) begin
         if (SLOT_DIGIT[slot][index] < 0) begin
           term = CSA_WIDTH'(operand[SLOT_TAP[slot]] ^ 16'(mask)) << digit_shift(SLOT_DIGIT[slot][index]);
-          rows[slot] |= {CSA_WIDTH{phase[index]}} & term;
+          rows[slot] |= {CSA_WIDTH{slot_phase[index]}} & term;
         end else if (SLOT_DIGIT[slot][index] > 0) begin
           term = CSA_WIDTH'(operand[SLOT_TAP[slot]]) << digit_shift(SLOT_DIGIT[slot][index]);
-          rows[slot] |= {CSA_WIDTH{phase[index]}} & term;
+          rows[slot] |= {CSA_WIDTH{slot_phase[index]}} & term;
         end
       end
     end
     for (int index = 0; index < 4; index++) begin
-      rows[SLOTS] |= {CSA_WIDTH{phase[index]}} & CSA_WIDTH'(-64 * bias - mask * NEGATIVE_WEIGHT[index]);
+      rows[SLOTS] |= {CSA_WIDTH{phase[SLOT_GROUPS-1][index]}} & CSA_WIDTH'(-64 * bias - mask * NEGATIVE_WEIGHT[index]);
     end
     return rows;
   endfunction
@@ -163,54 +168,85 @@ module bpr_interp
 
   // Stage 2: SRAM data registered near the pins
   logic [1:0][STACK_WIDTH-1:0]   s2_stack_row;
-  logic                          s2_bank;
-  logic [OFFSET_WIDTH-1:0]       s2_offset;
   logic [1:0]                    s2_px;
   logic [1:0]                    s2_py;
 
   always_ff @(posedge clk) begin
     s2_stack_row <= stack_row;
-    s2_bank <= s1_bank;
-    s2_offset <= column_offset;
     s2_px <= s1_px;
     s2_py <= s1_py;
   end
 
-  // Select the bank and shift the columns into place
-  logic [STACK_WIDTH-1:0]        shifted_row;
+  // Select the bank and shift the columns into place, one bit of every sample per slice. Each
+  // slice takes its own copy of the bank and offset to keep their fanout low.
+  logic [ROW_INPUTS-1:0][SAMPLE_WIDTH-1:0]   shifted_samples;
 
-  always_comb begin
-    shifted_row = s2_stack_row[s2_bank];
-    for (int bit_index = 0; bit_index < OFFSET_WIDTH; bit_index++) begin
-      if (s2_offset[bit_index]) begin
-        shifted_row = shifted_row >> (SAMPLE_WIDTH << bit_index);
+  for (genvar sample_bit = 0; sample_bit < SAMPLE_WIDTH; sample_bit++) begin : g_slice
+    logic                          slice_bank;
+    logic [OFFSET_WIDTH-1:0]       slice_offset;
+    logic [2*HALF_WIDTH-1:0]       slice;
+
+    bpr_replica #(
+      .WIDTH (OFFSET_WIDTH + 1)
+    ) u_shift (
+      .clk (clk),
+      .d   ({s1_bank, column_offset}),
+      .q   ({slice_bank, slice_offset})
+    );
+
+    always_comb begin
+      for (int sample = 0; sample < 2 * HALF_WIDTH; sample++) begin
+        slice[sample] = s2_stack_row[slice_bank][sample*SAMPLE_WIDTH + sample_bit];
       end
+      for (int bit_index = 0; bit_index < OFFSET_WIDTH; bit_index++) begin
+        if (slice_offset[bit_index]) begin
+          slice = slice >> (1 << bit_index);
+        end
+      end
+    end
+
+    for (genvar sample = 0; sample < ROW_INPUTS; sample++) begin : g_sample
+      assign shifted_samples[sample][sample_bit] = slice[sample];
     end
   end
 
+  // Decode the row phase for each group of row filter slots
+  logic [3:0]                    px_select;
+
+  assign px_select = 4'b0001 << s2_px;
+
   // Stage 3: row filter inputs
   logic [ROW_INPUTS-1:0][SAMPLE_WIDTH-1:0]   s3_samples;
-  logic [3:0]                                s3_px_select;
   logic [1:0]                                s3_py;
 
   always_ff @(posedge clk) begin
-    s3_samples <= shifted_row[ROW_INPUTS*SAMPLE_WIDTH-1:0];
-    s3_px_select <= 4'b0001 << s2_px;
+    s3_samples <= shifted_samples;
     s3_py <= s2_py;
   end
 
-  // Reduce the row filter products to four rows, halfway through the adder tree
+  // Reduce the row filter products to three rows
   logic [S-1:0][KEPT_ROWS-1:0][ROW_SUM_WIDTH-1:0] row_partial;
 
   for (genvar column = 0; column < S; column++) begin : g_row_filter
-    logic [FILTER_TAPS-1:0][15:0] operand;
-    csa_rows_t reduced;
+    logic [FILTER_TAPS-1:0][15:0]      operand;
+    logic [SLOT_GROUPS-1:0][3:0]       phase;
+    csa_rows_t                         reduced;
+
+    for (genvar group = 0; group < SLOT_GROUPS; group++) begin : g_phase
+      bpr_replica #(
+        .WIDTH (4)
+      ) u_phase (
+        .clk (clk),
+        .d   (px_select),
+        .q   (phase[group])
+      );
+    end
 
     for (genvar k = 0; k < FILTER_TAPS; k++) begin : g_operand
       assign operand[k] = 16'(s3_samples[column+k]);
     end
 
-    assign reduced = carry_save(filter_rows(operand, 1023, 0, s3_px_select), SLOTS + 1, KEPT_ROWS);
+    assign reduced = carry_save(filter_rows(operand, 1023, 0, phase), SLOTS + 1, KEPT_ROWS);
 
     for (genvar row = 0; row < KEPT_ROWS; row++) begin : g_kept
       assign row_partial[column][row] = reduced[row][ROW_SUM_WIDTH-1:0];
@@ -219,11 +255,11 @@ module bpr_interp
 
   // Stage 4: row filter partial sums
   logic [S-1:0][KEPT_ROWS-1:0][ROW_SUM_WIDTH-1:0] s4_row_partial;
-  logic [3:0]                                s4_py_select;
+  logic [1:0]                                s4_py;
 
   always_ff @(posedge clk) begin
     s4_row_partial <= row_partial;
-    s4_py_select <= 4'b0001 << s3_py;
+    s4_py <= s3_py;
   end
 
   // Add and scale t, kept with its sign bit inverted as the column filter wants it
@@ -244,29 +280,46 @@ module bpr_interp
     assign t_biased[column] = {~row_sum[ROW_SUM_WIDTH-1], row_sum[ROW_SUM_WIDTH-2:2]};
   end
 
+  // Decode the column phase, the delay line group and its enables
+  logic [3:0]                                py_select;
+  logic [BEATS_PER_ROW-1:0]                  line_select;
+  logic [BEATS_PER_ROW-1:0]                  line_enable;
+
+  assign py_select = 4'b0001 << s4_py;
+
+  always_comb begin
+    for (int group = 0; group < BEATS_PER_ROW; group++) begin
+      line_select[group] = BEATS_PER_ROW == 1 || 32'(beat_pipe[3]) == group;
+      line_enable[group] = valid_pipe[3] && line_select[group];
+    end
+  end
+
   // Stage 5: filtered row
   logic [S-1:0][T_WIDTH-1:0]                 s5_t_biased;
-  logic [3:0]                                s5_py_select;
+  logic [BEATS_PER_ROW-1:0]                  s5_line_enable;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s5_line_enable <= '0;
+    end else begin
+      s5_line_enable <= line_enable;
+    end
+  end
 
   always_ff @(posedge clk) begin
     s5_t_biased <= t_biased;
-    s5_py_select <= s4_py_select;
   end
 
   // Delay line of the seven rows before, one group of columns per beat
   logic [BEATS_PER_ROW-1:0][DELAY_ROWS-1:0][S-1:0][T_WIDTH-1:0] delay_line;
-  logic [DELAY_ROWS-1:0][S-1:0][T_WIDTH-1:0]                    delay_taps;
 
   for (genvar group = 0; group < BEATS_PER_ROW; group++) begin : g_delay
-    logic                                      line_enable;
     logic                                      line_clk;
     logic [DELAY_ROWS-1:0][S-1:0][T_WIDTH-1:0] line;
 
-    assign line_enable = valid_pipe[4] && (BEATS_PER_ROW == 1 || 32'(beat_pipe[4]) == group);
-
     bpr_clock_gate u_line_gate (
       .clk       (clk),
-      .enable    (line_enable),
+      .enable    (s5_line_enable[group]),
       .scan_en   (scan_en),
       .gated_clk (line_clk)
     );
@@ -278,25 +331,51 @@ module bpr_interp
     assign delay_line[group] = line;
   end
 
-  if (BEATS_PER_ROW == 1) begin : g_taps_single
-    assign delay_taps = delay_line[0];
-  end else begin : g_taps_beat
-    assign delay_taps = delay_line[beat_pipe[4]];
-  end
-
-  // Reduce the column filter products to four rows, halfway through the adder tree
+  // Reduce the column filter products to three rows. Each half of the taps takes its own copy
+  // of the phase and of the delay line group.
   logic [S-1:0][KEPT_ROWS-1:0][COLUMN_SUM_WIDTH-1:0] column_partial;
 
   for (genvar column = 0; column < S; column++) begin : g_column_filter
-    logic [FILTER_TAPS-1:0][15:0] operand;
-    csa_rows_t reduced;
+    logic [FILTER_TAPS-1:0][15:0]                 operand;
+    logic [SLOT_GROUPS-1:0][3:0]                  phase;
+    logic [SLOT_GROUPS-1:0][BEATS_PER_ROW-1:0]    group_select;
+    csa_rows_t                                    reduced;
+
+    for (genvar group = 0; group < SLOT_GROUPS; group++) begin : g_phase
+      if (BEATS_PER_ROW == 1) begin : g_single
+        bpr_replica #(
+          .WIDTH (4)
+        ) u_phase (
+          .clk (clk),
+          .d   (py_select),
+          .q   (phase[group])
+        );
+
+        assign group_select[group] = '1;
+      end else begin : g_beats
+        bpr_replica #(
+          .WIDTH (4 + BEATS_PER_ROW)
+        ) u_phase (
+          .clk (clk),
+          .d   ({line_select, py_select}),
+          .q   ({group_select[group], phase[group]})
+        );
+      end
+    end
 
     for (genvar k = 0; k < DELAY_ROWS; k++) begin : g_operand
-      assign operand[k] = delay_taps[DELAY_ROWS-1-k][column];
+      localparam int GROUP = k * SLOT_GROUPS / FILTER_TAPS;
+
+      always_comb begin
+        operand[k] = '0;
+        for (int line_group = 0; line_group < BEATS_PER_ROW; line_group++) begin
+          operand[k] |= {16{group_select[GROUP][line_group]}} & delay_line[line_group][DELAY_ROWS-1-k][column];
+        end
+      end
     end
 
     assign operand[DELAY_ROWS] = s5_t_biased[column];
-    assign reduced = carry_save(filter_rows(operand, 65535, 32768, s5_py_select), SLOTS + 1, KEPT_ROWS);
+    assign reduced = carry_save(filter_rows(operand, 65535, 32768, phase), SLOTS + 1, KEPT_ROWS);
 
     for (genvar row = 0; row < KEPT_ROWS; row++) begin : g_kept
       assign column_partial[column][row] = reduced[row][COLUMN_SUM_WIDTH-1:0];

@@ -23,16 +23,17 @@ module bpr_satd
   localparam int POINTS = 8;
   localparam int LANES = S / POINTS;
   localparam int QUADRANT_COLUMNS = 2;
+  localparam int CHOICES = QUADRANT_COLUMNS / LANES;
   localparam int COEFFICIENTS = POINTS * POINTS;
+  localparam int GROUP_COLUMNS = 4;
+  localparam int GROUPS = COEFFICIENTS / GROUP_COLUMNS;
   localparam int ROW_WIDTH = 16;
   localparam int ACCUMULATOR_WIDTH = 19;
   localparam int MAGNITUDE_WIDTH = ACCUMULATOR_WIDTH - 1;
-  localparam int QUADRANT_WIDTH = 21;
-  localparam int MAGNITUDE_ROWS = 18;
-  localparam int NORMAL_WIDTH = QUADRANT_WIDTH - 1;
-  localparam int BLOCK_ROWS = 4;
-  localparam int CARRY_WIDTH = 5;
+  localparam int MAGNITUDE_ROWS = 12;
+  localparam int SUM_WIDTH = 23;
   localparam int RUNNING_WIDTH = 20;
+  localparam int FINAL_ROWS = 1 + 2 * LANES + (LANES > 1 ? 1 : 0);
 
   // A quadrant column is complete after rows 7 and 15 of its beat. Each such event adds its
   // quadrants to a running sum, which restarts at the first event of a block.
@@ -41,7 +42,6 @@ module bpr_satd
   logic [SATD_LATENCY-2:0]                      done_pipe;
   logic [SATD_LATENCY-2:0]                      first_pipe;
   logic [SATD_LATENCY-1:0]                      last_pipe;
-  logic [1:0][BEAT_WIDTH-1:0]                   beat_pipe;
   logic [SATD_LATENCY-1:0][TAG_WIDTH-1:0]       tag_pipe;
 
   assign quadrant_done = res_valid && res_row[2:0] == 3'd7;
@@ -59,7 +59,6 @@ module bpr_satd
 
   always_ff @(posedge clk) begin
     first_pipe <= {first_pipe[SATD_LATENCY-3:0], first_done};
-    beat_pipe <= {beat_pipe[0], res_beat};
     tag_pipe <= {tag_pipe[SATD_LATENCY-2:0], res_tag};
   end
 
@@ -89,65 +88,104 @@ module bpr_satd
     end
   end
 
+  // Decode the accumulate controls of the next stage
+  logic                                         clear;
+  logic [POINTS-1:0]                            negate;
+  logic [CHOICES-1:0]                           hold;
+  logic [QUADRANT_COLUMNS-1:0]                  accumulate_enable;
+
+  assign clear = res_row[2:0] == 3'd0;
+
+  always_comb begin
+    for (int output_index = 0; output_index < POINTS; output_index++) begin
+      negate[output_index] = ^(3'(output_index) & res_row[2:0]);
+    end
+    for (int choice = 0; choice < CHOICES; choice++) begin
+      hold[choice] = !clear && (CHOICES == 1 || 32'(res_beat) == choice);
+    end
+    for (int quadrant = 0; quadrant < QUADRANT_COLUMNS; quadrant++) begin
+      accumulate_enable[quadrant] = res_valid && (CHOICES == 1 || 32'(res_beat) == quadrant / LANES);
+    end
+  end
+
   // Stage 1: row transform
-  logic                                         s1_valid;
   logic [S-1:0][ROW_WIDTH-1:0]                  s1_row_transform;
-  logic [2:0]                                   s1_row;
+  logic [QUADRANT_COLUMNS-1:0]                  s1_accumulate;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      s1_valid <= 1'b0;
+      s1_accumulate <= '0;
     end else begin
-      s1_valid <= res_valid;
+      s1_accumulate <= accumulate_enable;
     end
   end
 
   always_ff @(posedge clk) begin
     s1_row_transform <= row_transform;
-    s1_row <= res_row[2:0];
   end
 
-  // Pick the Hadamard sign of each column transform output for this row
-  logic [POINTS-1:0]                            negate;
-
-  always_comb begin
-    for (int output_index = 0; output_index < POINTS; output_index++) begin
-      negate[output_index] = ^(3'(output_index) & s1_row);
-    end
-  end
-
-  // Accumulate the column transform, one quadrant column per lane and beat
+  // Accumulate the column transform, one quadrant column per lane and beat. A negated row adds
+  // the complement of its transform, and the four complemented rows of every output index
+  // other than 0 are completed by starting that sum at 4.
   typedef logic [POINTS-1:0][POINTS-1:0][ACCUMULATOR_WIDTH-1:0] quadrant_t;
 
   quadrant_t [QUADRANT_COLUMNS-1:0]             accumulator;
   quadrant_t [LANES-1:0]                        accumulated;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    quadrant_t previous;
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+      localparam int OUTPUT_INDEX = group * GROUP_COLUMNS / POINTS;
+      localparam int FIRST_COLUMN = group * GROUP_COLUMNS % POINTS;
 
-    assign previous = accumulator[LANES == QUADRANT_COLUMNS ? lane : 32'(beat_pipe[0])];
+      logic [CHOICES-1:0] group_hold;
+      logic               group_clear;
+      logic               group_negate;
 
-    always_comb begin
-      for (int output_index = 0; output_index < POINTS; output_index++) begin
-        for (int column = 0; column < POINTS; column++) begin
-          accumulated[lane][output_index][column] = (s1_row == 3'd0 ? '0 : previous[output_index][column])
-            + ({ACCUMULATOR_WIDTH{negate[output_index]}} ^ ACCUMULATOR_WIDTH'($signed(s1_row_transform[lane*POINTS + column])))
-            + ACCUMULATOR_WIDTH'(negate[output_index]);
+      if (OUTPUT_INDEX == 0) begin : g_plain
+        bpr_replica #(
+          .WIDTH (CHOICES)
+        ) u_control (
+          .clk (clk),
+          .d   (hold),
+          .q   (group_hold)
+        );
+
+        assign group_clear = 1'b0;
+        assign group_negate = 1'b0;
+      end else begin : g_signed
+        bpr_replica #(
+          .WIDTH (CHOICES + 2)
+        ) u_control (
+          .clk (clk),
+          .d   ({negate[OUTPUT_INDEX], clear, hold}),
+          .q   ({group_negate, group_clear, group_hold})
+        );
+      end
+
+      for (genvar column = FIRST_COLUMN; column < FIRST_COLUMN + GROUP_COLUMNS; column++) begin : g_column
+        logic [ACCUMULATOR_WIDTH-1:0] previous;
+
+        always_comb begin
+          previous = '0;
+          for (int choice = 0; choice < CHOICES; choice++) begin
+            previous |= {ACCUMULATOR_WIDTH{group_hold[choice]}} & accumulator[choice*LANES + lane][OUTPUT_INDEX][column];
+          end
+          previous[2] = previous[2] | group_clear;
         end
+
+        assign accumulated[lane][OUTPUT_INDEX][column] = previous
+          + ({ACCUMULATOR_WIDTH{group_negate}} ^ ACCUMULATOR_WIDTH'($signed(s1_row_transform[lane*POINTS + column])));
       end
     end
   end
 
   for (genvar quadrant = 0; quadrant < QUADRANT_COLUMNS; quadrant++) begin : g_accumulate
-    logic          accumulate_enable;
     logic          accumulate_clk;
     quadrant_t     sums;
 
-    assign accumulate_enable = s1_valid && (LANES == QUADRANT_COLUMNS || 32'(beat_pipe[0]) == quadrant);
-
     bpr_clock_gate u_accumulate_gate (
       .clk       (clk),
-      .enable    (accumulate_enable),
+      .enable    (s1_accumulate[quadrant]),
       .scan_en   (scan_en),
       .gated_clk (accumulate_clk)
     );
@@ -160,14 +198,53 @@ module bpr_satd
   end
 
   // Reduce the absolute values of each completed quadrant, adding the signs in to complete the negation
-  logic [LANES-1:0][MAGNITUDE_ROWS-1:0][QUADRANT_WIDTH-1:0] magnitude_partial;
+  logic [LANES-1:0][MAGNITUDE_ROWS-1:0][SUM_WIDTH-1:0] magnitude_partial;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_magnitude
     quadrant_t     complete;
     csa_rows_t     magnitude;
     csa_rows_t     reduced;
 
-    assign complete = accumulator[LANES == QUADRANT_COLUMNS ? lane : 32'(beat_pipe[1])];
+    if (CHOICES == 1) begin : g_direct
+      assign complete = accumulator[lane];
+    end else begin : g_select
+      logic [BEAT_WIDTH-1:0] s1_beat;
+
+      always_ff @(posedge clk) begin
+        s1_beat <= res_beat;
+      end
+
+      for (genvar group = 0; group < GROUPS; group++) begin : g_group
+        localparam int OUTPUT_INDEX = group * GROUP_COLUMNS / POINTS;
+        localparam int FIRST_COLUMN = group * GROUP_COLUMNS % POINTS;
+
+        logic [CHOICES-1:0] select;
+        logic [CHOICES-1:0] group_select;
+
+        always_comb begin
+          for (int choice = 0; choice < CHOICES; choice++) begin
+            select[choice] = 32'(s1_beat) == choice;
+          end
+        end
+
+        bpr_replica #(
+          .WIDTH (CHOICES)
+        ) u_select (
+          .clk (clk),
+          .d   (select),
+          .q   (group_select)
+        );
+
+        always_comb begin
+          for (int column = FIRST_COLUMN; column < FIRST_COLUMN + GROUP_COLUMNS; column++) begin
+            complete[OUTPUT_INDEX][column] = '0;
+            for (int choice = 0; choice < CHOICES; choice++) begin
+              complete[OUTPUT_INDEX][column] |= {ACCUMULATOR_WIDTH{group_select[choice]}} & accumulator[choice*LANES + lane][OUTPUT_INDEX][column];
+            end
+          end
+        end
+      end
+    end
 
     for (genvar coefficient = 0; coefficient < COEFFICIENTS; coefficient++) begin : g_coefficient
       logic [ACCUMULATOR_WIDTH-1:0] value;
@@ -180,81 +257,86 @@ module bpr_satd
     assign reduced = carry_save(magnitude, 2 * COEFFICIENTS, MAGNITUDE_ROWS);
 
     for (genvar row = 0; row < MAGNITUDE_ROWS; row++) begin : g_kept
-      assign magnitude_partial[lane][row] = reduced[row][QUADRANT_WIDTH-1:0];
+      assign magnitude_partial[lane][row] = reduced[row][SUM_WIDTH-1:0];
     end
   end
 
   // Stage 3: quadrant partial sums
-  logic [LANES-1:0][MAGNITUDE_ROWS-1:0][QUADRANT_WIDTH-1:0] s3_magnitude_partial;
+  logic [LANES-1:0][MAGNITUDE_ROWS-1:0][SUM_WIDTH-1:0] s3_magnitude_partial;
 
   always_ff @(posedge clk) begin
     s3_magnitude_partial <= magnitude_partial;
   end
 
-  // Normalise every quadrant as the sum of its rows shifted down by two, plus the carry out of
-  // their low bits and the rounding constant, and reduce the quadrants together.
-  csa_rows_t                                    normal_rows;
-  csa_rows_t                                    block_reduced;
-  logic [CARRY_WIDTH-1:0]                       low_carry;
+  // Reduce every quadrant to a sum and carry pair
+  logic [LANES-1:0][1:0][SUM_WIDTH-1:0]         quadrant_pair;
 
-  always_comb begin
-    logic [6:0] low_sum;
-    normal_rows = '0;
-    low_carry = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      low_sum = 7'd2;
-      for (int row = 0; row < MAGNITUDE_ROWS; row++) begin
-        normal_rows[lane*MAGNITUDE_ROWS + row] = CSA_WIDTH'(s3_magnitude_partial[lane][row][QUADRANT_WIDTH-1:2]);
-        low_sum += 7'(s3_magnitude_partial[lane][row][1:0]);
-      end
-      low_carry += CARRY_WIDTH'(low_sum >> 2);
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_quadrant
+    csa_rows_t     rows;
+    csa_rows_t     reduced;
+
+    for (genvar row = 0; row < MAGNITUDE_ROWS; row++) begin : g_row
+      assign rows[row] = CSA_WIDTH'(s3_magnitude_partial[lane][row]);
     end
+
+    assign rows[CSA_ROWS-1:MAGNITUDE_ROWS] = '0;
+    assign reduced = carry_save(rows, MAGNITUDE_ROWS, 2);
+    assign quadrant_pair[lane][0] = reduced[0][SUM_WIDTH-1:0];
+    assign quadrant_pair[lane][1] = reduced[1][SUM_WIDTH-1:0];
   end
 
-  assign block_reduced = carry_save(normal_rows, LANES * MAGNITUDE_ROWS, BLOCK_ROWS);
-
-  // Stage 4: block partial sums
-  logic [BLOCK_ROWS-1:0][NORMAL_WIDTH-1:0]      s4_block_partial;
-  logic [CARRY_WIDTH-1:0]                       s4_low_carry;
+  // Stage 4: quadrant sums in carry-save form
+  logic [LANES-1:0][1:0][SUM_WIDTH-1:0]         s4_quadrant_pair;
 
   always_ff @(posedge clk) begin
-    for (int row = 0; row < BLOCK_ROWS; row++) begin
-      s4_block_partial[row] <= block_reduced[row][NORMAL_WIDTH-1:0];
-    end
-    s4_low_carry <= low_carry;
+    s4_quadrant_pair <= quadrant_pair;
   end
 
-  // Add the running sum and the low carries
+  // Add the quadrants to four times the running sum plus the rounding constant, so that the
+  // shift by two rounds the first lane's quadrant exactly. Further lanes are shifted first
+  // and bring the carry out of their low bits as a separate row.
   logic [RUNNING_WIDTH-1:0]                     running_sum;
   csa_rows_t                                    final_rows;
   csa_rows_t                                    final_reduced;
-  logic [QUADRANT_WIDTH-1:0]                    block_sum;
+  logic [SUM_WIDTH-1:0]                         block_sum;
 
   always_comb begin
+    logic [3:0]           low_sum;
+    logic [SUM_WIDTH-1:0] low_carry;
     final_rows = '0;
-    for (int row = 0; row < BLOCK_ROWS; row++) begin
-      final_rows[row] = CSA_WIDTH'(s4_block_partial[row]);
+    low_carry = '0;
+    final_rows[0] = CSA_WIDTH'({first_pipe[SATD_LATENCY-2] ? '0 : running_sum, 2'b10});
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int row = 0; row < 2; row++) begin
+        final_rows[1 + 2*lane + row] = CSA_WIDTH'({s4_quadrant_pair[lane][row][SUM_WIDTH-1:2], lane == 0 ? s4_quadrant_pair[lane][row][1:0] : 2'b00});
+      end
+      if (lane > 0) begin
+        low_sum = 4'(s4_quadrant_pair[lane][0][1:0]) + 4'(s4_quadrant_pair[lane][1][1:0]) + 4'd2;
+        low_sum[1:0] = 2'b00;
+        low_carry += SUM_WIDTH'(low_sum);
+      end
     end
-    final_rows[BLOCK_ROWS] = CSA_WIDTH'(s4_low_carry);
-    final_rows[BLOCK_ROWS+1] = CSA_WIDTH'(first_pipe[SATD_LATENCY-2] ? '0 : running_sum);
+    if (LANES > 1) begin
+      final_rows[FINAL_ROWS-1] = CSA_WIDTH'(low_carry);
+    end
   end
 
-  assign final_reduced = carry_save(final_rows, BLOCK_ROWS + 2, 2);
-  assign block_sum = final_reduced[0][QUADRANT_WIDTH-1:0] + final_reduced[1][QUADRANT_WIDTH-1:0];
+  assign final_reduced = carry_save(final_rows, FINAL_ROWS, 2);
+  assign block_sum = final_reduced[0][SUM_WIDTH-1:0] + final_reduced[1][SUM_WIDTH-1:0];
 
   // Keep the running sum until the block's last quadrants
   always_ff @(posedge clk) begin
     if (done_pipe[SATD_LATENCY-2]) begin
-      running_sum <= block_sum[RUNNING_WIDTH-1:0];
+      running_sum <= block_sum[RUNNING_WIDTH+1:2];
     end
   end
 
   // Stage 5: saturated SATD
   always_ff @(posedge clk) begin
-    if (block_sum[QUADRANT_WIDTH-1:COST_WIDTH] != '0) begin
+    if (block_sum[SUM_WIDTH-1:COST_WIDTH+2] != '0) begin
       satd <= COST_MAX;
     end else begin
-      satd <= block_sum[COST_WIDTH-1:0];
+      satd <= block_sum[COST_WIDTH+1:2];
     end
   end
 

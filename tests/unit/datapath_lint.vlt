@@ -9,6 +9,7 @@ lint_off -rule UNUSEDSIGNAL -file "*/bpr_*.sv" -match "*reduced'*"
 
 // Low bits below the scaling shift only carry into the result
 lint_off -rule UNUSEDSIGNAL -file "*/bpr_interp.sv" -match "*'column_sum'\[5:0\]*"
+lint_off -rule UNUSEDSIGNAL -file "*/bpr_satd.sv" -match "*'block_sum'\[1:0\]*"
 
 // The kit's clock gate model brings a timescale and a specify block
 lint_off -rule TIMESCALEMOD
