@@ -3,7 +3,7 @@
 module bpr_residual
   import bpr_pkg::*;
 #(
-  parameter int TAG_WIDTH = 10
+  parameter int TAG_WIDTH = 9
 ) (
   input  logic                                          clk,
   input  logic                                          rst,
@@ -31,6 +31,9 @@ module bpr_residual
   output logic [5:0]                                    target_wr_addr,
   output logic [255:0]                                  target_wr_data,
   input  logic [255:0]                                  target_rd_data,
+  input  logic                                          target_load,
+  input  logic                                          target_direct,
+  input  logic [BEAT_WIDTH-1:0]                         target_beat,
 
   // residual stream
   output logic                                          res_valid,
@@ -47,9 +50,8 @@ module bpr_residual
   localparam int TAG_ROW = 0;
   localparam int TAG_SLOT = 4;
   localparam int TAG_LIST = 6;
-  localparam int TAG_DIRECT = 7;
-  localparam int TAG_RESIDUAL = 8;
-  localparam int TAG_REAL = 9;
+  localparam int TAG_RESIDUAL = 7;
+  localparam int TAG_REAL = 8;
 
   typedef logic signed [PRED_WIDTH-1:0] pred_t;
   typedef logic signed [STORED_WIDTH-1:0] stored_t;
@@ -57,24 +59,25 @@ module bpr_residual
   logic [3:0] tag_row;
   logic [1:0] tag_slot;
   logic tag_list;
-  logic tag_direct;
   logic tag_residual;
   logic tag_real;
   logic last_beat;
 
-  logic form_data_q;
+  logic form_pick_q;
   logic form_list_q;
   logic [3:0] form_row_q;
-  logic [255:0] form_pred;
-  logic [255:0] target_q;
+  logic pick_clk;
+  logic [255:0] fixed_q;
+  logic form_calc_q;
+  logic [3:0] form_calc_row_q;
   logic target_clk;
-
-  logic [255:0] target_row;
+  logic [255:0] target_q;
+  logic lane_clk;
+  logic [S*LANE_WIDTH-1:0] target_lane_q;
 
   assign tag_row = pred_tag[TAG_ROW +: 4];
   assign tag_slot = pred_tag[TAG_SLOT +: 2];
   assign tag_list = pred_tag[TAG_LIST];
-  assign tag_direct = pred_tag[TAG_DIRECT];
   assign tag_residual = pred_tag[TAG_RESIDUAL];
   assign tag_real = pred_tag[TAG_REAL];
   assign last_beat = pred_beat == BEAT_WIDTH'(BEATS_PER_ROW - 1);
@@ -116,26 +119,40 @@ module bpr_residual
     pred_wr_addr <= {tag_slot, tag_row};
   end
 
-  // Form the target from the original and the fixed prediction
+  // Pick the fixed list's prediction row
+  // The row is registered before any arithmetic, so the list select only
+  // has to reach the 256 multiplexers within a cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
-      form_data_q <= 1'b0;
+      form_pick_q <= 1'b0;
+      form_calc_q <= 1'b0;
     end else begin
-      form_data_q <= form_rd;
+      form_pick_q <= form_rd;
+      form_calc_q <= form_pick_q;
     end
   end
 
   always_ff @(posedge clk) begin
     form_list_q <= form_list;
     form_row_q <= form_row;
+    form_calc_row_q <= form_row_q;
   end
 
-  assign form_pred = form_list_q ? pred_l1_rd_data : pred_l0_rd_data;
+  bpr_clock_gate u_pick_gate (
+    .clk       (clk),
+    .enable    (form_pick_q),
+    .scan_en   (scan_en),
+    .gated_clk (pick_clk)
+  );
 
-  // Hold the target row over every beat of the row it serves
+  always_ff @(posedge pick_clk) begin
+    fixed_q <= form_list_q ? pred_l1_rd_data : pred_l0_rd_data;
+  end
+
+  // Form the target from the original, which arrives a cycle later
   bpr_clock_gate u_target_gate (
     .clk       (clk),
-    .enable    (form_data_q),
+    .enable    (form_calc_q),
     .scan_en   (scan_en),
     .gated_clk (target_clk)
   );
@@ -144,7 +161,7 @@ module bpr_residual
     logic signed [17:0] original;
     logic signed [17:0] prediction;
     assign original = 18'(orig_rd_data[column*SAMPLE_WIDTH +: SAMPLE_WIDTH]);
-    assign prediction = 18'(stored_t'(form_pred[column*LANE_WIDTH +: LANE_WIDTH])) + 18'sd8192;
+    assign prediction = 18'(stored_t'(fixed_q[column*LANE_WIDTH +: LANE_WIDTH])) + 18'sd8192;
     always_ff @(posedge target_clk) begin
       target_q[column*LANE_WIDTH +: LANE_WIDTH] <= LANE_WIDTH'(((original <<< 5) - prediction + 18'sd1) >>> 1);
     end
@@ -154,27 +171,42 @@ module bpr_residual
     if (rst) begin
       target_wr_req <= 1'b0;
     end else begin
-      target_wr_req <= form_data_q;
+      target_wr_req <= form_calc_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    target_wr_addr <= {2'b00, form_row_q};
+    target_wr_addr <= {2'b00, form_calc_row_q};
   end
 
   assign target_wr_data = target_q;
 
-  // Take the centre's target straight from formation
-  assign target_row = tag_direct ? target_q : target_rd_data;
+  // Register the beat's target lanes, from formation for the centre of a pass
+  bpr_clock_gate u_lane_gate (
+    .clk       (clk),
+    .enable    (target_load),
+    .scan_en   (scan_en),
+    .gated_clk (lane_clk)
+  );
+
+  if (BEATS_PER_ROW == 1) begin : g_lane_single
+    always_ff @(posedge lane_clk) begin
+      target_lane_q <= target_direct ? target_q : target_rd_data;
+    end
+  end else begin : g_lane_beats
+    always_ff @(posedge lane_clk) begin
+      if (target_direct) begin
+        target_lane_q <= target_q[32'(target_beat)*S*LANE_WIDTH +: S*LANE_WIDTH];
+      end else begin
+        target_lane_q <= target_rd_data[32'(target_beat)*S*LANE_WIDTH +: S*LANE_WIDTH];
+      end
+    end
+  end
 
   // Subtract the prediction from the target at sample scale
   for (genvar lane = 0; lane < S; lane++) begin : g_residual
     logic signed [STORED_WIDTH-1:0] target_sample;
-    if (BEATS_PER_ROW == 1) begin : g_single
-      assign target_sample = target_row[lane*LANE_WIDTH +: LANE_WIDTH];
-    end else begin : g_beats
-      assign target_sample = target_row[(32'(pred_beat) * S + lane)*LANE_WIDTH +: LANE_WIDTH];
-    end
+    assign target_sample = target_lane_q[lane*LANE_WIDTH +: LANE_WIDTH];
     always_ff @(posedge clk) begin
       res_samples[lane*RESIDUAL_WIDTH +: RESIDUAL_WIDTH] <= RESIDUAL_WIDTH'(((19'(target_sample) <<< 1)
         - 19'(pred_t'(pred_samples[lane*PRED_WIDTH +: PRED_WIDTH])) + 19'sd16) >>> 5);

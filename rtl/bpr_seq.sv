@@ -3,7 +3,7 @@
 module bpr_seq
   import bpr_pkg::*;
 #(
-  parameter int TAG_WIDTH = 10
+  parameter int TAG_WIDTH = 9
 ) (
   input  logic                        clk,
   input  logic                        rst,
@@ -56,6 +56,9 @@ module bpr_seq
   output logic [3:0]                  form_row,
   output logic                        target_rd_req,
   output logic [5:0]                  target_rd_addr,
+  output logic                        target_load,
+  output logic                        target_direct,
+  output logic [BEAT_WIDTH-1:0]       target_beat,
 
   // cost unit
   output logic                        job_load,
@@ -79,20 +82,25 @@ module bpr_seq
   localparam int MARGIN = 13;
   localparam int V = VECTOR_WIDTH;
 
+  // Buffer reads behind a window read, in cycles: the fixed prediction, the
+  // original, the target, and the residual's target row register
+  localparam int PRED_TAP = INTERP_LATENCY - 4;
+  localparam int ORIG_TAP = INTERP_LATENCY - 3;
+  localparam int TARGET_TAP = INTERP_LATENCY - 2;
+  localparam int SELECT_TAP = INTERP_LATENCY - 1;
+
   // Cycle of the winner register after a step's last read, and the distance
   // from a centre's first read to its first formation read.
   localparam int WINNER_CYCLE = INTERP_LATENCY + SATD_LATENCY + 3;
-  localparam int FORM_DELAY = FIRST_REAL_ROW * B + INTERP_LATENCY - 2;
+  localparam int FORM_DELAY = FIRST_REAL_ROW * B + PRED_TAP;
   localparam int PASS_GAP = (WINNER_CYCLE + 1 - FORM_DELAY > 1) ? WINNER_CYCLE + 1 - FORM_DELAY : 1;
-  localparam int DELAY = INTERP_LATENCY - 1;
 
   // tag fields, as bpr_residual unpacks them
   localparam int TAG_ROW = 0;
   localparam int TAG_SLOT = 4;
   localparam int TAG_LIST = 6;
-  localparam int TAG_DIRECT = 7;
-  localparam int TAG_RESIDUAL = 8;
-  localparam int TAG_REAL = 9;
+  localparam int TAG_RESIDUAL = 7;
+  localparam int TAG_REAL = 8;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -207,9 +215,13 @@ module bpr_seq
   logic [4:0] load_origin [2];
 
   // formation and target read schedule
-  logic tgt_req_d [1:DELAY];
-  logic [1:0] form_req_d [1:DELAY];
-  logic [3:0] row_d [1:DELAY];
+  logic candidate_row;
+  logic tgt_req_d [1:SELECT_TAP];
+  logic [1:0] form_req_d [1:SELECT_TAP];
+  logic orig_req_d [1:SELECT_TAP];
+  logic direct_d [1:SELECT_TAP];
+  logic [3:0] row_d [1:SELECT_TAP];
+  logic [BEAT_WIDTH-1:0] beat_d [1:SELECT_TAP];
 
   // Register the port inputs on every edge
   always_ff @(posedge clk) begin
@@ -524,7 +536,6 @@ module bpr_seq
     rd_tag[TAG_ROW +: 4] = 4'(row_q - 5'(FIRST_REAL_ROW));
     rd_tag[TAG_SLOT +: 2] = slot_q;
     rd_tag[TAG_LIST] = list_q;
-    rd_tag[TAG_DIRECT] = index_q == 4'd0;
     rd_tag[TAG_RESIDUAL] = !init_q;
     rd_tag[TAG_REAL] = real_row;
   end
@@ -543,37 +554,54 @@ module bpr_seq
   assign release_bank = run_bank_q;
 
   // Schedule formation and target reads behind the window reads
+  // Rows 7 to 22 of a candidate give prediction rows 0 to 15. The centre of
+  // a pass takes its target from formation, so it starts the fixed
+  // prediction and original reads on the first beat of each row, and every
+  // other candidate reads the target on every beat.
+  assign candidate_row = rd_valid && real_row && !init_q;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int k = 1; k <= DELAY; k++) begin
+      for (int k = 1; k <= SELECT_TAP; k++) begin
         tgt_req_d[k] <= 1'b0;
         form_req_d[k] <= 2'b00;
+        orig_req_d[k] <= 1'b0;
+        direct_d[k] <= 1'b0;
       end
     end else begin
-      tgt_req_d[1] <= rd_valid && real_row && !init_q && index_q != 4'd0;
-      form_req_d[1][0] <= rd_valid && real_row && !init_q && index_q == 4'd0 && rd_beat == '0 && list_q;
-      form_req_d[1][1] <= rd_valid && real_row && !init_q && index_q == 4'd0 && rd_beat == '0 && !list_q;
-      for (int k = 2; k <= DELAY; k++) begin
+      tgt_req_d[1] <= candidate_row && index_q != 4'd0;
+      form_req_d[1][0] <= candidate_row && index_q == 4'd0 && rd_beat == '0 && list_q;
+      form_req_d[1][1] <= candidate_row && index_q == 4'd0 && rd_beat == '0 && !list_q;
+      orig_req_d[1] <= candidate_row && index_q == 4'd0 && rd_beat == '0;
+      direct_d[1] <= candidate_row && index_q == 4'd0;
+      for (int k = 2; k <= SELECT_TAP; k++) begin
         tgt_req_d[k] <= tgt_req_d[k-1];
         form_req_d[k] <= form_req_d[k-1];
+        orig_req_d[k] <= orig_req_d[k-1];
+        direct_d[k] <= direct_d[k-1];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     row_d[1] <= 4'(row_q - 5'(FIRST_REAL_ROW));
-    for (int k = 2; k <= DELAY; k++) begin
+    beat_d[1] <= rd_beat;
+    for (int k = 2; k <= SELECT_TAP; k++) begin
       row_d[k] <= row_d[k-1];
+      beat_d[k] <= beat_d[k-1];
     end
   end
 
-  assign target_rd_req = tgt_req_d[DELAY];
-  assign target_rd_addr = {2'b00, row_d[DELAY]};
-  assign pred_rd_req = form_req_d[DELAY-1];
-  assign pred_rd_addr = {form_slot_q, row_d[DELAY-1]};
-  assign orig_rd_req = |form_req_d[DELAY-1];
-  assign orig_rd_addr = {run_bank_q, 1'b0, row_d[DELAY-1]};
-  assign form_list = form_req_d[DELAY-1][1];
-  assign form_row = row_d[DELAY-1];
+  assign pred_rd_req = form_req_d[PRED_TAP];
+  assign pred_rd_addr = {form_slot_q, row_d[PRED_TAP]};
+  assign form_list = form_req_d[PRED_TAP][1];
+  assign form_row = row_d[PRED_TAP];
+  assign orig_rd_req = orig_req_d[ORIG_TAP];
+  assign orig_rd_addr = {run_bank_q, 1'b0, row_d[ORIG_TAP]};
+  assign target_rd_req = tgt_req_d[TARGET_TAP];
+  assign target_rd_addr = {2'b00, row_d[TARGET_TAP]};
+  assign target_load = tgt_req_d[SELECT_TAP] || direct_d[SELECT_TAP];
+  assign target_direct = direct_d[SELECT_TAP];
+  assign target_beat = beat_d[SELECT_TAP];
 
 endmodule

@@ -43,7 +43,7 @@ module rusizi_bpr
 );
 
   localparam int S = SAMPLES_PER_CYCLE;
-  localparam int INTERP_TAG_WIDTH = 10;
+  localparam int INTERP_TAG_WIDTH = 9;
   localparam int SATD_TAG_WIDTH = 1;
 
   // resets
@@ -97,6 +97,9 @@ module rusizi_bpr
   logic [255:0] target_wr_data;
   logic target_rd_req;
   logic [5:0] target_rd_addr;
+  logic target_load;
+  logic target_direct;
+  logic [BEAT_WIDTH-1:0] target_beat;
   logic [255:0] target_rd_data;
 
   // interpolation
@@ -242,6 +245,9 @@ module rusizi_bpr
     .form_row           (form_row),
     .target_rd_req      (target_rd_req),
     .target_rd_addr     (target_rd_addr),
+    .target_load        (target_load),
+    .target_direct      (target_direct),
+    .target_beat        (target_beat),
     .job_load           (job_load),
     .job_predictors     (job_predictors),
     .cand_load          (cand_load),
@@ -295,7 +301,7 @@ module rusizi_bpr
     .pred_wr_data    (pred_wr_data),
     .pred_l0_rd_data (pred_l0_rd_data),
     .pred_l1_rd_data (pred_l1_rd_data),
-    .form_rd         (orig_rd_req),
+    .form_rd         (|pred_rd_req),
     .form_list       (form_list),
     .form_row        (form_row),
     .orig_rd_data    (orig_rd_data[BLOCK_SIZE*SAMPLE_WIDTH-1:0]),
@@ -303,6 +309,9 @@ module rusizi_bpr
     .target_wr_addr  (target_wr_addr),
     .target_wr_data  (target_wr_data),
     .target_rd_data  (target_rd_data),
+    .target_load     (target_load),
+    .target_direct   (target_direct),
+    .target_beat     (target_beat),
     .res_valid       (res_valid),
     .res_beat        (res_beat),
     .res_row         (res_row),

@@ -9,8 +9,7 @@ samples=${S:-$(sed -n 's/.*SAMPLES_PER_CYCLE = \([0-9]*\);.*/\1/p' rtl/bpr_pkg.s
 build=build/unit/top_s$samples
 mkdir -p "$build"
 sed "s/SAMPLES_PER_CYCLE = [0-9]*;/SAMPLES_PER_CYCLE = $samples;/" rtl/bpr_pkg.sv > "$build/bpr_pkg.sv"
-rtl="$build/bpr_pkg.sv rtl/bpr_sync.sv rtl/bpr_clock_gate.sv rtl/bpr_sram.sv rtl/bpr_fill.sv rtl/bpr_ring.sv
-     rtl/bpr_interp.sv rtl/bpr_residual.sv rtl/bpr_satd.sv rtl/bpr_cost.sv rtl/bpr_seq.sv rtl/rusizi_bpr.sv"
+rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" | sed "s|rtl/bpr_pkg.sv|$build/bpr_pkg.sv|")
 cells="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 echo "building the harness at S = $samples in $build"
 verilator --binary --timing --assert -j 4 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
