@@ -3,6 +3,7 @@
   "files": [
     "rtl/bpr_pkg.sv",
     "rtl/bpr_sync.sv",
+    "rtl/bpr_replica.sv",
     "rtl/bpr_clock_gate.sv",
     "rtl/bpr_sram.sv",
     "rtl/bpr_fill.sv",
