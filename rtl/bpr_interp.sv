@@ -33,7 +33,8 @@ module bpr_interp
   localparam int COLUMN_SUM_WIDTH = 23;
   localparam int COLUMN_SHIFT = 6;
   localparam int KEPT_ROWS = 3;
-  localparam int SLOT_GROUPS = 2;
+  localparam int SLOT_GROUPS = 4;
+  localparam int ROW_PHASE_COPIES = 2;
 
   // Signed power-of-two digits of the taps by phase, one adder tree row per slot
   localparam int SLOTS = 16;
@@ -232,14 +233,20 @@ module bpr_interp
     logic [SLOT_GROUPS-1:0][3:0]       phase;
     csa_rows_t                         reduced;
 
-    for (genvar group = 0; group < SLOT_GROUPS; group++) begin : g_phase
+    logic [ROW_PHASE_COPIES-1:0][3:0]  phase_copy;
+
+    for (genvar copy = 0; copy < ROW_PHASE_COPIES; copy++) begin : g_phase
       bpr_replica #(
         .WIDTH (4)
       ) u_phase (
         .clk (clk),
         .d   (px_select),
-        .q   (phase[group])
+        .q   (phase_copy[copy])
       );
+    end
+
+    for (genvar group = 0; group < SLOT_GROUPS; group++) begin : g_group
+      assign phase[group] = phase_copy[group * ROW_PHASE_COPIES / SLOT_GROUPS];
     end
 
     for (genvar k = 0; k < FILTER_TAPS; k++) begin : g_operand
@@ -331,8 +338,8 @@ module bpr_interp
     assign delay_line[group] = line;
   end
 
-  // Reduce the column filter products to three rows. Each half of the taps takes its own copy
-  // of the phase and of the delay line group.
+  // Reduce the column filter products to three rows. Each group of slots takes its own copy of
+  // the phase and of the delay line group.
   logic [S-1:0][KEPT_ROWS-1:0][COLUMN_SUM_WIDTH-1:0] column_partial;
 
   for (genvar column = 0; column < S; column++) begin : g_column_filter

@@ -23,9 +23,8 @@ module bpr_satd
   localparam int POINTS = 8;
   localparam int LANES = S / POINTS;
   localparam int QUADRANT_COLUMNS = 2;
-  localparam int CHOICES = QUADRANT_COLUMNS / LANES;
   localparam int COEFFICIENTS = POINTS * POINTS;
-  localparam int GROUP_COLUMNS = 4;
+  localparam int GROUP_COLUMNS = 2;
   localparam int GROUPS = COEFFICIENTS / GROUP_COLUMNS;
   localparam int ROW_WIDTH = 16;
   localparam int ACCUMULATOR_WIDTH = 19;
@@ -91,8 +90,6 @@ module bpr_satd
   // Decode the accumulate controls of the next stage
   logic                                         clear;
   logic [POINTS-1:0]                            negate;
-  logic [CHOICES-1:0]                           hold;
-  logic [QUADRANT_COLUMNS-1:0]                  accumulate_enable;
 
   assign clear = res_row[2:0] == 3'd0;
 
@@ -100,23 +97,17 @@ module bpr_satd
     for (int output_index = 0; output_index < POINTS; output_index++) begin
       negate[output_index] = ^(3'(output_index) & res_row[2:0]);
     end
-    for (int choice = 0; choice < CHOICES; choice++) begin
-      hold[choice] = !clear && (CHOICES == 1 || 32'(res_beat) == choice);
-    end
-    for (int quadrant = 0; quadrant < QUADRANT_COLUMNS; quadrant++) begin
-      accumulate_enable[quadrant] = res_valid && (CHOICES == 1 || 32'(res_beat) == quadrant / LANES);
-    end
   end
 
   // Stage 1: row transform
   logic [S-1:0][ROW_WIDTH-1:0]                  s1_row_transform;
-  logic [QUADRANT_COLUMNS-1:0]                  s1_accumulate;
+  logic                                         s1_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      s1_accumulate <= '0;
+      s1_valid <= 1'b0;
     end else begin
-      s1_accumulate <= accumulate_enable;
+      s1_valid <= res_valid;
     end
   end
 
@@ -137,16 +128,16 @@ module bpr_satd
       localparam int OUTPUT_INDEX = group * GROUP_COLUMNS / POINTS;
       localparam int FIRST_COLUMN = group * GROUP_COLUMNS % POINTS;
 
-      logic [CHOICES-1:0] group_hold;
+      logic               group_hold;
       logic               group_clear;
       logic               group_negate;
 
       if (OUTPUT_INDEX == 0) begin : g_plain
         bpr_replica #(
-          .WIDTH (CHOICES)
+          .WIDTH (1)
         ) u_control (
           .clk (clk),
-          .d   (hold),
+          .d   (!clear),
           .q   (group_hold)
         );
 
@@ -154,10 +145,10 @@ module bpr_satd
         assign group_negate = 1'b0;
       end else begin : g_signed
         bpr_replica #(
-          .WIDTH (CHOICES + 2)
+          .WIDTH (3)
         ) u_control (
           .clk (clk),
-          .d   ({negate[OUTPUT_INDEX], clear, hold}),
+          .d   ({negate[OUTPUT_INDEX], clear, !clear}),
           .q   ({group_negate, group_clear, group_hold})
         );
       end
@@ -166,10 +157,7 @@ module bpr_satd
         logic [ACCUMULATOR_WIDTH-1:0] previous;
 
         always_comb begin
-          previous = '0;
-          for (int choice = 0; choice < CHOICES; choice++) begin
-            previous |= {ACCUMULATOR_WIDTH{group_hold[choice]}} & accumulator[choice*LANES + lane][OUTPUT_INDEX][column];
-          end
+          previous = {ACCUMULATOR_WIDTH{group_hold}} & accumulator[lane][OUTPUT_INDEX][column];
           previous[2] = previous[2] | group_clear;
         end
 
@@ -179,19 +167,29 @@ module bpr_satd
     end
   end
 
+  // Rotate the quadrant columns of each lane on every beat. Every residual row comes as all its
+  // beats in order, so the column of the current beat is always in the lane's first register
+  // and the column just accumulated always in its last, and neither needs a select. A broken
+  // beat order would be repaired by the clear at the next quadrant row 0.
   for (genvar quadrant = 0; quadrant < QUADRANT_COLUMNS; quadrant++) begin : g_accumulate
     logic          accumulate_clk;
     quadrant_t     sums;
 
     bpr_clock_gate u_accumulate_gate (
       .clk       (clk),
-      .enable    (s1_accumulate[quadrant]),
+      .enable    (s1_valid),
       .scan_en   (scan_en),
       .gated_clk (accumulate_clk)
     );
 
-    always_ff @(posedge accumulate_clk) begin
-      sums <= accumulated[quadrant % LANES];
+    if (quadrant + LANES < QUADRANT_COLUMNS) begin : g_pass
+      always_ff @(posedge accumulate_clk) begin
+        sums <= accumulator[quadrant + LANES];
+      end
+    end else begin : g_last
+      always_ff @(posedge accumulate_clk) begin
+        sums <= accumulated[quadrant % LANES];
+      end
     end
 
     assign accumulator[quadrant] = sums;
@@ -205,46 +203,7 @@ module bpr_satd
     csa_rows_t     magnitude;
     csa_rows_t     reduced;
 
-    if (CHOICES == 1) begin : g_direct
-      assign complete = accumulator[lane];
-    end else begin : g_select
-      logic [BEAT_WIDTH-1:0] s1_beat;
-
-      always_ff @(posedge clk) begin
-        s1_beat <= res_beat;
-      end
-
-      for (genvar group = 0; group < GROUPS; group++) begin : g_group
-        localparam int OUTPUT_INDEX = group * GROUP_COLUMNS / POINTS;
-        localparam int FIRST_COLUMN = group * GROUP_COLUMNS % POINTS;
-
-        logic [CHOICES-1:0] select;
-        logic [CHOICES-1:0] group_select;
-
-        always_comb begin
-          for (int choice = 0; choice < CHOICES; choice++) begin
-            select[choice] = 32'(s1_beat) == choice;
-          end
-        end
-
-        bpr_replica #(
-          .WIDTH (CHOICES)
-        ) u_select (
-          .clk (clk),
-          .d   (select),
-          .q   (group_select)
-        );
-
-        always_comb begin
-          for (int column = FIRST_COLUMN; column < FIRST_COLUMN + GROUP_COLUMNS; column++) begin
-            complete[OUTPUT_INDEX][column] = '0;
-            for (int choice = 0; choice < CHOICES; choice++) begin
-              complete[OUTPUT_INDEX][column] |= {ACCUMULATOR_WIDTH{group_select[choice]}} & accumulator[choice*LANES + lane][OUTPUT_INDEX][column];
-            end
-          end
-        end
-      end
-    end
+    assign complete = accumulator[QUADRANT_COLUMNS - LANES + lane];
 
     for (genvar coefficient = 0; coefficient < COEFFICIENTS; coefficient++) begin : g_coefficient
       logic [ACCUMULATOR_WIDTH-1:0] value;
