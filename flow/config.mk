@@ -24,6 +24,3 @@ export ASAP7_USE_VT = LVT RVT
 # Leave adders and carry chains to ABC, which meets the period where the kit's adder cells do not
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
-
-# Keep each replica register of a high-fanout control as its own instance, since flattening would merge equal registers
-export SYNTH_KEEP_MODULES = bpr_replica
