@@ -15,7 +15,7 @@ SHELL := /bin/bash
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
 
-.PHONY: all synth synth-modules floorplan place check-floorplan early ci clean FORCE
+.PHONY: all synth synth-modules floorplan place check-floorplan early function turnaround ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -96,7 +96,15 @@ check-floorplan: $(BUILD)/place/placed.odb
 early: $(BUILD)/place/placed.odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/place/placed.odb
 
-ci: check-floorplan early
+# Sign-off checks of the function, with mutants
+function:
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
+
+# Step turnaround measured on the RTL
+turnaround:
+	sh scripts/turnaround.sh
+
+ci: function turnaround check-floorplan early
 
 clean:
 	rm -rf $(BUILD)
