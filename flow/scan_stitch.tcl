@@ -57,7 +57,7 @@ proc drive_port {port net} {
   $port connect $net
   if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
     set loads [$old getITerms]
-    if {[llength $loads] == 1 && [string match TIE* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+    if {[llength $loads] == 1 && [string match TIE* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
       odb::dbInst_destroy [[lindex $loads 0] getInst]
       odb::dbNet_destroy $old
     }
