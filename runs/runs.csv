@@ -5,3 +5,4 @@ synth_rebalanced,synthesis,,,,,,15537,"119,314 cells at S = 16, 11,604 flops (e5
 sizing,synthesis,,,,,,,"S = 8 chosen: 75,718 cells against 115,804 at S = 16 (e586388)"
 place_s16,placement,-1034.5,-1903908,-16.5,,,37691,"S = 16 (e586388), ideal clocks, placement parasitics; global route stopped"
 synth_s8,synthesis,,,,,,9831,"75,195 cells at S = 8 (bb50126), 9,735 flops, 10 clock gates"
+place_s8_first,placement,-633.7,-823477,-18.4,,,30701,"S = 8 (815fa97), 56.4% at floorplan, 59% placed; control fanout"
