@@ -6,3 +6,4 @@ sizing,synthesis,,,,,,,"S = 8 chosen: 75,718 cells against 115,804 at S = 16 (e5
 place_s16,placement,-1034.5,-1903908,-16.5,,,37691,"S = 16 (e586388), ideal clocks, placement parasitics; global route stopped"
 synth_s8,synthesis,,,,,,9831,"75,195 cells at S = 8 (bb50126), 9,735 flops, 10 clock gates"
 place_s8_first,placement,-633.7,-823477,-18.4,,,30701,"S = 8 (815fa97), 56.4% at floorplan, 59% placed; control fanout"
+place_s8_replicated,placement,-268.5,-84849,-4.9,,,30501,"S = 8 (2df069a), replicated controls; adder depth remains"
