@@ -15,7 +15,7 @@ SHELL := /bin/bash
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
 
-.PHONY: all synth synth-modules floorplan place check-floorplan early function turnaround ci clean FORCE
+.PHONY: all synth synth-modules floorplan place check-floorplan early function turnaround ci picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -105,6 +105,10 @@ turnaround:
 	sh scripts/turnaround.sh
 
 ci: function turnaround check-floorplan early
+
+# Small layout picture for the README, reduced from the placement stage's picture
+picture: $(BUILD)/place/placed.odb
+	convert $(BUILD)/place/placed.png -resize 480x -colors 32 runs/placed.png
 
 clean:
 	rm -rf $(BUILD)

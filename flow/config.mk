@@ -19,7 +19,11 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 # Map at the slow corner for the real period
 export CORNER = WC
 export ABC_CLOCK_PERIOD_IN_PS = 842
-export ASAP7_USE_VT = LVT RVT
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Map with the area script, whose 'map' step works against the 842 ps target; the speed
+# script's '&nf' takes no target and left the final adders as ripple chains
+export ABC_AREA = 1
 
 # Leave adders and carry chains to ABC, which meets the period where the kit's adder cells do not
 export ADDER_MAP_FILE =
