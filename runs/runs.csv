@@ -7,3 +7,5 @@ place_s16,placement,-1034.5,-1903908,-16.5,,,37691,"S = 16 (e586388), ideal cloc
 synth_s8,synthesis,,,,,,9831,"75,195 cells at S = 8 (bb50126), 9,735 flops, 10 clock gates"
 place_s8_first,placement,-633.7,-823477,-18.4,,,30701,"S = 8 (815fa97), 56.4% at floorplan, 59% placed; control fanout"
 place_s8_replicated,placement,-268.5,-84849,-4.9,,,30501,"S = 8 (2df069a), replicated controls; adder depth remains"
+place_s8_abc_lvt_rvt,placement,-69.9,-1012,-4.1,,,29680,"S = 8 (805d290), ABC area script against 842 ps, LVT and RVT"
+place_s8_abc_slvt,placement,0.0,0,-6.1,,,29450,"S = 8 (805d290), ABC area script, LVT RVT SLVT; SLVT 20.2% of cells"
