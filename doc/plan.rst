@@ -142,6 +142,11 @@ first synthesis decides S, which stays 16 unless 8 comes nearer the planned
 50,000 cells. The limits' cell ceiling of 100,000 is twice the plan because
 synthesis settings alone move the count by half.
 
+The first synthesis gave 115,804 cells at S = 16 and 75,718 at S = 8 from
+the same RTL, so the package sets S = 8 (the sizing record in ``runs/``).
+The testbench's workload run then gives 4,786 cycles per block against
+5,000.
+
 Clocks, resets and modes
 ------------------------
 
