@@ -14,19 +14,23 @@ ring on its own 100 MHz clock.
 
 ## Targets and results
 
-Each figure names the commit of the RTL and flow that produced it and the
-run record in `runs/` that holds the report lines. Figures that rest on the
-SRAMs' typical-only timing view are estimates.
+Each figure names the commit and the run record in `runs/` that holds the
+report lines. Timing at placement uses ideal clocks and placement
+parasitics, and the SRAM paths rest on the SRAMs' typical-only view derated
+by 10%, so those figures are estimates.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Cycles per block (pass cap 4) | at most 5,000 at S = 8 | 4,794 | 1983d28, testbench workload run (`runs/sizing.rst`) |
-| Samples per cycle | 16 or 8, nearer 50,000 cells | 8 | e586388, `runs/sizing.rst` |
+| Samples per cycle | 16 or 8, whichever is nearer 50,000 cells | 8 | e586388, `runs/sizing.rst` |
 | Cells at first synthesis | 50,000 planned, at most 150,000 | 113,033 at S = 16; 75,718 at S = 8 | 76d9f02 and e586388, `runs/synth_first.rst`, `runs/sizing.rst` |
-| Step turnaround | at most 18 cycles | see `runs/` | own block harness |
-| Setup WNS at placement, SS | -42 ps or better | not met, see the run table | `runs/runs.csv` |
-| Starting utilization | 56% | see the run table | `runs/runs.csv` |
-| Outline | 1.3:1, long side vertical | 1.300 | floorplan stage |
+| Cycles per block, pass cap 4 | at most 5,000 at S = 8 | 4,786 | e1d3ee5, testbench workload run |
+| Step turnaround | at most 18 cycles | 16 (1 at a pass boundary) | ef09039, `make turnaround` |
+| Setup WNS at placement, SS (estimate) | -42 ps or better | 0.0 ps, TNS 0 | 805d290 with the flow of 902e9af, `runs/place_s8_abc_area.rst` |
+| Compare and select slack (estimate) | at least 126 ps (15%) | 243.4 ps | as above |
+| Hold WNS at placement, FF, before repair | 0 after the clock tree | -6.1 ps | as above |
+| Starting utilization | 56% | 56.0% | as above |
+| Outline | 1.3:1, long side vertical | die 204.39 x 265.68 um, core 200.07 x 261.36 um | as above |
+| SLVT share | at most 32% of cells | 20.2% | as above |
 
 The run table `runs/runs.csv` lists every run that decided something, with
 its stage, slack, overflow and area.
@@ -35,13 +39,20 @@ its stage, slack, overflow and area.
 
 Closed: the specification (`doc/interface.rst`), the plan (`doc/plan.rst`),
 the review table (`doc/design_review.rst`), the bit-exact reference model,
-the RTL of every unit at full size, and the self-checking testbench, which
-passes all ten runs with coverage and mutants in `signoff run --only
-lock,design,bench,coverage,mutants`.
+the RTL of every unit at full size, the self-checking testbench with all ten
+runs passing, coverage and mutants in `signoff run --only
+lock,design,bench,coverage,mutants`, and placement on the designed
+floorplan within the slack target at the slow corner.
 
-Open: timing closure at placement, the clock tree, routing, GDS and the full
-sign-off. The design is not signed off. The open items stand in
-`signoff/pending`.
+Open: the clock tree, routing, GDS and the full sign-off, so the design is
+not signed off. Each open check stands in `signoff/pending`. The global
+route for congestion after placement has not yet completed in a recorded
+run, so no overflow figure exists. Four mutants survive (about the column
+shift of the filter, a stuck read valid, a SATD magnitude bit and a reset
+value of the fill's original-row register); the bars are met, and each
+still needs a better test.
+
+The block is flat, so flat timing across a hierarchy has nothing to judge.
 
 ## Tools
 
@@ -49,7 +60,7 @@ You need the installed sign-off command `signoff`, which judges every check
 of the project, and OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys
 with its built-in `read_slang`, Verilator, Icarus Verilog and Python 3. The
 flow uses the ASAP7 platform of the flow scripts and copies none of its
-files.
+files. ImageMagick's `convert` reduces the placement picture for this page.
 
 ## Use
 
@@ -64,6 +75,8 @@ global placement with its own floorplan and scan check, and `signoff run
 | `make synth` | Synthesis through the flow scripts at the slow corner |
 | `make floorplan` | Scan swap, floorplan, pins and power grid |
 | `make place` | Placement, repair and timing at the slow corner |
+| `make turnaround` | The step turnaround on the RTL, failing above 18 cycles |
+| `make picture` | The small layout picture in `runs/` |
 | `python3 model/make_cases.py` | Writes the test cases in `tests/cases` from the reference model |
 | `signoff run signoff/rusizi_bpr.toml` | Every sign-off check |
 
