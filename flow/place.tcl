@@ -30,8 +30,13 @@ detailed_placement
 check_placement -verbose
 write_db $build/place/placed.odb
 
-# Report timing at the slow corner and hold at the fast one, before the clock tree
-estimate_parasitics -placement
+# Report congestion from a global route, leaving out the unbuilt clock nets
+global_route -allow_congestion -congestion_iterations 10 -skip_large_fanout_nets 1000 -verbose \
+  -congestion_report_file $build/reports/place_congestion.rpt
+
+# Report timing at the slow corner and hold at the fast one on global-route parasitics,
+# before the clock tree
+estimate_parasitics -global_routing
 report_checks -corner slow -path_delay max -group_path_count 10 -fields {slew cap fanout} \
   -format full_clock_expanded > $build/reports/place_setup.rpt
 report_checks -corner slow -path_delay max -group_path_count 500 -endpoint_path_count 1 \
@@ -44,12 +49,8 @@ report_wns -min
 report_tns -min
 report_design_area
 
-# Draw the placed design
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Instances/*" visible true
-save_image -width 800 $build/place/placed.png
-
-# Report congestion from a global route, leaving out the unbuilt clock and scan enable nets
-global_route -allow_congestion -congestion_iterations 10 -skip_large_fanout_nets 1000 \
-  -congestion_report_file $build/reports/place_congestion.rpt
+# Draw the cells and macros, without wires
+save_image -width 800 \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+  -display_option {{Misc/Detailed view} true} $build/place/placed.png

@@ -169,7 +169,11 @@ foreach {side patterns} $sides {
       }
     }
   }
-  check pins/$side [expr {$total > 0 && [llength $wrong] == 0}] "$total pins ([join $patterns {, }]), [llength $wrong] elsewhere [lrange $wrong 0 4]"
+  set detail "$total pins ([join $patterns {, }]), [llength $wrong] elsewhere"
+  if {[llength $wrong]} {
+    append detail ": [join [lrange $wrong 0 4] {, }]"
+  }
+  check pins/$side [expr {$total > 0 && [llength $wrong] == 0}] $detail
 }
 set clock_box [[$block findBTerm core_clk] getBBox]
 set offset [um [expr {([$clock_box xMin] + [$clock_box xMax]) / 2 - ([$die xMin] + [$die xMax]) / 2}]]
