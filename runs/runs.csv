@@ -9,3 +9,4 @@ place_s8_first,placement,-633.7,-823477,-18.4,,,30701,"S = 8 (815fa97), 56.4% at
 place_s8_replicated,placement,-268.5,-84849,-4.9,,,30501,"S = 8 (2df069a), replicated controls; adder depth remains"
 place_s8_abc_lvt_rvt,placement,-69.9,-1012,-4.1,,,29680,"S = 8 (805d290), ABC area script against 842 ps, LVT and RVT"
 place_s8_abc_slvt,placement,0.0,0,-6.1,,,29450,"S = 8 (805d290), ABC area script, LVT RVT SLVT; SLVT 20.2% of cells"
+place_s8_global_route,global route,-34.6,-34.6,-5.9,0,,29450,"902e9af placed database; global-route parasitics; 18.8% of routing resources used"
