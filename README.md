@@ -25,7 +25,8 @@ by 10%, so those figures are estimates.
 | Cells at first synthesis | 50,000 planned, at most 150,000 | 113,033 at S = 16; 75,718 at S = 8 | 76d9f02 and e586388, `runs/synth_first.rst`, `runs/sizing.rst` |
 | Cycles per block, pass cap 4 | at most 5,000 at S = 8 | 4,786 | e1d3ee5, testbench workload run |
 | Step turnaround | at most 18 cycles | 16 (1 at a pass boundary) | ef09039, `make turnaround` |
-| Setup WNS at placement, SS (estimate) | -42 ps or better | 0.0 ps, TNS 0 | 805d290 with the flow of 902e9af, `runs/place_s8_abc_area.rst` |
+| Setup WNS at placement, SS (estimate) | -42 ps or better | 0.0 ps, TNS 0 (placement parasitics); -34.6 ps, TNS -34.6 ps (global-route parasitics) | 805d290 with the flow of 902e9af, `runs/place_s8_abc_area.rst`, `runs/place_s8_global_route.rst` |
+| Global route overflow after placement | none | 0, 18.8% of resources used | 902e9af, `runs/place_s8_global_route.rst` |
 | Compare and select slack (estimate) | at least 126 ps (15%) | 243.4 ps | as above |
 | Hold WNS at placement, FF, before repair | 0 after the clock tree | -6.1 ps | as above |
 | Starting utilization | 56% | 56.0% | as above |
@@ -45,9 +46,7 @@ lock,design,bench,coverage,mutants`, and placement on the designed
 floorplan within the slack target at the slow corner.
 
 Open: the clock tree, routing, GDS and the full sign-off, so the design is
-not signed off. Each open check stands in `signoff/pending`. The global
-route for congestion after placement has not yet completed in a recorded
-run, so no overflow figure exists. Four mutants survive (about the column
+not signed off. Each open check stands in `signoff/pending`. Four mutants survive (about the column
 shift of the filter, a stuck read valid, a SATD magnitude bit and a reset
 value of the fill's original-row register); the bars are met, and each
 still needs a better test.
