@@ -25,8 +25,9 @@ estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
-# Legalize
+# Legalize, and tie the supply pins of the buffers that placement and repair added
 detailed_placement
+global_connect
 check_placement -verbose
 write_db $build/place/placed.odb
 

@@ -278,4 +278,45 @@ foreach inst [$block getInsts] {
 }
 check scan/chains [expr {$chains == 9 && $stitched == $scan_flops}] "$chains chains holding $stitched of $scan_flops scan flops"
 
+# Supplies: every power and ground pin of every instance on VDD or VSS
+set unconnected 0
+set supply_pins 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ne "POWER" && $type ne "GROUND"} {
+      continue
+    }
+    incr supply_pins
+    set net [$iterm getNet]
+    set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    if {$net eq "NULL" || [$net getName] ne $expected} {
+      incr unconnected
+      if {$unconnected <= 5} {
+        puts "  [$inst getName]/[[$iterm getMTerm] getName] is not on $expected"
+      }
+    }
+  }
+}
+check supply/pins [expr {$supply_pins > 0 && $unconnected == 0}] "$unconnected of $supply_pins supply pins off VDD and VSS"
+
+# Macros: inside the core and apart from each other
+set outside 0
+set overlaps 0
+foreach box $macro_boxes {
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    incr outside
+  }
+}
+for {set first 0} {$first < [llength $macro_boxes]} {incr first} {
+  for {set second [expr {$first + 1}]} {$second < [llength $macro_boxes]} {incr second} {
+    set a [lindex $macro_boxes $first]
+    set b [lindex $macro_boxes $second]
+    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      incr overlaps
+    }
+  }
+}
+check macro/legal [expr {[llength $macro_boxes] == 12 && $outside == 0 && $overlaps == 0}] "$outside macros outside the core, $overlaps overlapping pairs"
+
 finish
