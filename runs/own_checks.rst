@@ -31,5 +31,10 @@ added (``place6819/VDD is not on VDD``). After ``global_connect`` on the
 same database the check passed, and the placement stage now runs it
 (commit f46c605).
 
-Not yet shown failing: the macro legality item, for want of a database
-with a misplaced macro.
+The same check on a copy of that database in which ``u_orig`` was moved
+onto ``u_pred_l1`` (in a scratch session of its own)::
+
+   FAIL macro/u_orig: R0 at (168.98, 170.92) um, PLACED
+   FAIL macro/legal: 0 macros outside the core, 1 overlapping pairs
+   check_floorplan: 3 item(s) failed
+   exit 1
