@@ -195,17 +195,34 @@ def phase0_set(generator):
     return cases
 
 
-def flat_case(generator, level, pictures, note):
+def residual_case(generator, pattern, pictures, note):
+    # at whole-sample vectors the residual is exactly the original less the mean of the windows
     job_vectors = [phase_vector(generator, 0, 0) for _ in range(2)]
     position = random_position(generator)
     first = integer_block(pictures[0], position, job_vectors[0])
     second = integer_block(pictures[1], position, job_vectors[1])
-    original = [[(a + b) // 2 + level for a, b in zip(arow, brow)] for arow, brow in zip(first, second)]
+    original = [[(a + b) // 2 + e for a, b, e in zip(arow, brow, erow)]
+                for arow, brow, erow in zip(first, second, pattern)]
+    check(all(0 <= o <= 1023 for row in original for o in row), note)
     predictors = [offset(vector, generator, 8) for vector in job_vectors]
     case = Case(pictures, position, original, model.Job(job_vectors, predictors, DEFAULT_LAMBDA, 2), note)
     centre = case.candidates()[0]
-    check(centre["index"] == 0 and centre["satd"] == 64 * abs(level), centre)
+    check(centre["index"] == 0 and centre["satd"] == model.satd(pattern)[0], centre)
     return case
+
+
+def flat_case(generator, level, pictures, note):
+    return residual_case(generator, [[level] * model.BLOCK for _ in range(model.BLOCK)], pictures, note)
+
+
+def hadamard_coefficient(error, top, left, u, v):
+    return sum((-1) ** bin((u & r) ^ (v & c)).count("1") * error[top + r][left + c]
+               for r in range(8) for c in range(8))
+
+
+def basis_pattern(u, v, amplitude):
+    return [[amplitude * (-1) ** bin((u & r) ^ (v & c)).count("1") for c in range(model.BLOCK)]
+            for r in range(model.BLOCK)]
 
 
 def tie_case(generator):
@@ -236,6 +253,22 @@ class Favour(model.Refiner):
         return values
 
 
+class EvenTapFour(model.Refiner):
+    # lane 7 adds one to the phase-1 column sum wherever its tap-4 row is even
+    def prediction(self, refined, vector):
+        block = super().prediction(refined, vector)
+        x0, y0, px, py = model.window_origin(vector, self.job.vectors[refined])
+        if py != 1:
+            return block
+        rows = [self.filtered_row(refined, y0 + r, x0, px) for r in range(model.STREAM_ROWS)]
+        changed = [list(row) for row in block]
+        for i in range(model.BLOCK):
+            for j in (7, 15):
+                total = sum(tap * rows[i + k][j] for k, tap in enumerate(model.TAPS[1]))
+                changed[i][j] = (total + 1 - rows[i + 4][j] % 2) >> 6
+        return changed
+
+
 def decisive_tie(case):
     # find a tie whose challenger has the lower raw sum and would change the result if it won
     incumbent = None
@@ -260,6 +293,15 @@ def flat_set(generator):
     cases.append(search(lambda: tie_case(generator), decisive_tie, limit=400))
     cases.append(flat_case(generator, -200, (flat_picture(400), flat_picture(420)),
                            "flat residual of -200 levels, a coefficient above 8,192"))
+
+    # put bit 13 into the magnitude of coefficient (2, 0), the vertical index first
+    pattern = basis_pattern(2, 0, 130)
+    cases.append(residual_case(generator, pattern, (flat_picture(400), flat_picture(420)),
+                               "basis (2, 0) of 130 levels, bit 13 of its magnitude"))
+    for top in (0, 8):
+        for left in (0, 8):
+            check(hadamard_coefficient(pattern, top, left, 2, 0) == 8320)
+    check(cases[-1].result[2] < model.COST_MAX, cases[-1].result)
     return cases
 
 
@@ -376,6 +418,17 @@ def overshoot_set(generator):
         check(case.extremes["prediction"] == [-16880, 33247], case.extremes)
         check(case.extremes["row"] == [-6138, 22506], case.extremes)
         cases.append(case)
+
+    # fixed prediction at vertical phase 1, where an even tap-4 row in the last lane decides a rounding
+    def build():
+        job_vectors = [phase_vector(generator, generator.randint(1, 3), 1) for _ in range(2)]
+        return motion_case(generator, DEFAULT_LAMBDA, 1, job_vectors, job_vectors, noise=8,
+                           note="vertical phase 1, tap 4 rounding in lane 7")
+
+    def exposes(case):
+        return EvenTapFour(case.windows, case.original, case.job).run() != case.result
+
+    cases.append(search(build, exposes))
     return cases
 
 
