@@ -1063,6 +1063,8 @@ module bpr_tb;
   task automatic run_core_reset();
     int restart;
     int waited;
+    int centre_offsets [2];
+    centre_offsets = '{74, 77};
     load_reset_set();
     open_sources();
 
@@ -1097,6 +1099,24 @@ module bpr_tb;
     core_reset_pulse(CORE_RESET_CYCLES);
     open_sources();
     finish_run("after a core reset with the fill ahead");
+
+    // Reset inside the centre candidate of pass 1, whose rows 7 to 22 start the
+    // prediction and original reads. List 0's first prediction takes 46 cycles
+    // and every row two more, which puts these offsets in rows 14 and 15, one on
+    // each beat of a row.
+    foreach (centre_offsets[k]) begin
+      phase($sformatf("core reset %0d cycles after an accepted job, inside the centre candidate of pass 1",
+                      centre_offsets[k]));
+      quiesce();
+      play_add(short_job);
+      restart = play_len - 1;
+      while (fill_pos <= restart) @(negedge core_clk);
+      open_sources();
+      while (job_pos <= restart) @(negedge core_clk);
+      while (core_cycle < job_accept_cycle[restart] + centre_offsets[k]) @(negedge core_clk);
+      core_reset_pulse(CORE_RESET_CYCLES);
+      finish_run("after a core reset inside the centre candidate");
+    end
 
     phase("core resets at random points of a running job");
     for (int i = 0; i < 3; i++) begin
