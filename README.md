@@ -46,10 +46,8 @@ lock,design,bench,coverage,mutants`, and placement on the designed
 floorplan within the slack target at the slow corner.
 
 Open: the clock tree, routing, GDS and the full sign-off, so the design is
-not signed off. Each open check stands in `signoff/pending`. Four mutants survive (about the column
-shift of the filter, a stuck read valid, a SATD magnitude bit and a reset
-value of the fill's original-row register); the bars are met, and each
-still needs a better test.
+not signed off. Each open check stands in `signoff/pending`. Two mutants survive, both reset values whose
+effect no port can show (`runs/mutants.rst`).
 
 The block is flat, so flat timing across a hierarchy has nothing to judge.
 
