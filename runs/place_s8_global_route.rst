@@ -50,3 +50,9 @@ path from the read data of ``u_orig``, which the early SRAM clock branch of
 the plan will give about 120 ps at the clock tree. A register after the
 ``u_orig`` read data would remove it for good and is the change to make if
 the tree does not.
+
+The CI dry run of commit f46c605 in a fresh clone, whose placement stage
+times on global-route parasitics itself, gave the same figures
+(``wns max -34.62``, ``tns max -34.62``, ``wns min -5.87``), and the whole
+``make ci`` took about 18 minutes. The picture in ``runs/placed.png`` is
+that run's placement, reduced by ``make picture``.
