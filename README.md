@@ -38,16 +38,18 @@ its stage, slack, overflow and area.
 
 ## Status
 
-Closed: the specification (`doc/interface.rst`), the plan (`doc/plan.rst`),
-the review table (`doc/design_review.rst`), the bit-exact reference model,
+Closed: the specification (Rusizi-BPR interface), the plan (Rusizi-BPR
+plan), the review table (Rusizi-BPR design review), all three in `doc/`, the
+bit-exact reference model,
 the RTL of every unit at full size, the self-checking testbench with all ten
 runs passing, coverage and mutants in `signoff run --only
 lock,design,bench,coverage,mutants`, and placement on the designed
 floorplan within the slack target at the slow corner.
 
 Open: the clock tree, routing, GDS and the full sign-off, so the design is
-not signed off. Each open check stands in `signoff/pending`. Two mutants survive, both reset values whose
-effect no port can show (`runs/mutants.rst`).
+not signed off. Each open check stands in `signoff/pending`. Two mutants
+survive, both reset values whose effect no port can show (the mutant record
+in `runs/`).
 
 The block is flat, so flat timing across a hierarchy has nothing to judge.
 
