@@ -39,7 +39,7 @@ its stage, slack, overflow and area.
 ## Status
 
 Closed: the specification (Rusizi-BPR interface), the plan (Rusizi-BPR
-plan), the review table (Rusizi-BPR design review), all three in `doc/`, the
+implementation plan), the review table (Rusizi-BPR design review), all three in `doc/`, the
 bit-exact reference model,
 the RTL of every unit at full size, the self-checking testbench with all ten
 runs passing, coverage and mutants in `signoff run --only
