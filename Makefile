@@ -14,8 +14,9 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
+PYTHON_EXE ?= python3
 
-.PHONY: all synth synth-modules floorplan place check-floorplan early function turnaround ci picture clean FORCE
+.PHONY: all synth synth-modules floorplan place cts grt route gds check-floorplan early function turnaround ci picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -66,6 +67,9 @@ COMMON_TCL := flow/setup.tcl $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS := $(BUILD)/synth/1_synth.v $(COMMON_TCL) flow/scan_swap.tcl flow/floorplan.tcl flow/pins.tcl
 PDN_INPUTS := $(BUILD)/floorplan/inputs.key $(COMMON_TCL) flow/pdn.tcl
 PLACE_INPUTS := $(BUILD)/pdn/inputs.key $(COMMON_TCL) flow/place.tcl flow/scan_stitch.tcl
+CTS_INPUTS := $(BUILD)/place/inputs.key $(COMMON_TCL) flow/cts.tcl flow/scan_reorder.tcl
+GRT_INPUTS := $(BUILD)/cts/inputs.key $(COMMON_TCL) flow/grt.tcl
+ROUTE_INPUTS := $(BUILD)/grt/inputs.key $(COMMON_TCL) flow/route.tcl
 
 floorplan: $(BUILD)/pdn/pdn.odb
 
@@ -88,6 +92,45 @@ $(BUILD)/place/inputs.key: $(BUILD)/pdn/pdn.odb FORCE
 
 $(BUILD)/place/placed.odb: $(BUILD)/place/inputs.key
 	$(call run_stage,flow/place.tcl,place)
+
+cts: $(BUILD)/cts/cts.odb
+
+$(BUILD)/cts/inputs.key: $(BUILD)/place/placed.odb FORCE
+	$(call stage_key,$(CTS_INPUTS))
+
+$(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.key
+	$(call run_stage,flow/cts.tcl,cts)
+
+grt: $(BUILD)/grt/grt.odb
+
+$(BUILD)/grt/inputs.key: $(BUILD)/cts/cts.odb FORCE
+	$(call stage_key,$(GRT_INPUTS))
+
+$(BUILD)/grt/grt.odb: $(BUILD)/grt/inputs.key
+	$(call run_stage,flow/grt.tcl,grt)
+
+route: $(BUILD)/final/final.odb
+
+$(BUILD)/route/inputs.key: $(BUILD)/grt/grt.odb FORCE
+	$(call stage_key,$(ROUTE_INPUTS))
+
+$(BUILD)/final/final.odb: $(BUILD)/route/inputs.key
+	$(call run_stage,flow/route.tcl,route)
+
+# Stream out, with the technology's layer table made to find the LEFs from the DEF's folder
+LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+CELL_GDS := $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
+
+gds: $(BUILD)/final/final.gds
+
+$(BUILD)/final/final.gds: $(BUILD)/final/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD)/final/klayout.lyt --lef-files $(LEFS) --reference-dir $(BUILD)/final
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/final/final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/final/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/gds.log
 
 # Checks
 check-floorplan: $(BUILD)/place/placed.odb

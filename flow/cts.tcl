@@ -1,0 +1,175 @@
+# Clock tree
+
+source flow/setup.tcl
+read_db $build/place/placed.odb
+set_dont_use $dont_use_cells
+read_sdc constraints/${design}_func.sdc
+source $platform/setRC.tcl
+file mkdir $build/cts $build/reports
+
+# Estimate clock wires on M5, where the router puts them
+set_routing_layers -signal M2-M7 -clock M5-M6
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set lvt [string map {VT ""} [lindex $vt_flavours 0]]
+set clock_buffer BUFx12f_ASAP7_75t_$lvt
+set sram_driver BUFx8_ASAP7_75t_$lvt
+
+# Take the SRAM clock pins off the register tree. Their branch is built after it.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set clock_pin [$inst findITerm clk]
+    if {[[$clock_pin getNet] getName] ne "core_clk"} {
+      error "cts: [$inst getName] is not clocked by core_clk"
+    }
+    $clock_pin disconnect
+    lappend srams $inst
+  }
+}
+
+# Build the register trees of both clocks
+clock_tree_synthesis -root_buf $clock_buffer \
+  -buf_list [list BUFx4_ASAP7_75t_$lvt BUFx8_ASAP7_75t_$lvt $clock_buffer] \
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 40 \
+  -balance_levels -apply_ndr none -repair_clock_nets
+set_propagated_clock [all_clocks]
+source flow/scan_reorder.tcl
+
+# Hang the SRAMs back on the clock port
+set core_clk [$block findNet core_clk]
+foreach inst $srams {
+  [$inst findITerm clk] connect $core_clk
+}
+
+# Give each SRAM clock pin a driver of its own beside the pin, fed from a buffer at the
+# middle of its stack, a repeater at the stack's foot and a trunk buffer above the port.
+# The tool appends numbers to the names given, so each level is found from its loads.
+proc sram_pin {inst} {
+  string cat [$inst getName] /clk
+}
+
+proc pin_centre {inst} {
+  global dbu
+  set box [[$inst findITerm clk] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+proc net_of {pin} {
+  get_full_name [get_nets -of_objects [get_pins $pin]]
+}
+
+proc net_loads {net} {
+  lmap pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {get_full_name $pin}
+}
+
+
+set stacks [dict create]
+foreach inst $srams {
+  dict lappend stacks [lindex [pin_centre $inst] 0] $inst
+}
+set feet {}
+dict for {pin_x insts} $stacks {
+  set ys [lmap inst $insts {lindex [pin_centre $inst] 1}]
+  set bottom [tcl::mathfunc::min {*}$ys]
+  set middle [expr {($bottom + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+  set side [expr {[[lindex $insts 0] getOrient] eq "MY" ? 3.0 : -3.0}]
+  set x [expr {$pin_x + $side}]
+  set drivers {}
+  foreach inst $insts {
+    set name [string map {.u_ram "" . _} [$inst getName]]
+    insert_buffer -buffer_cell $sram_driver -net core_clk -load_pins [sram_pin $inst] \
+      -location [list $x [expr {[lindex [pin_centre $inst] 1] - 1.0}]] \
+      -buffer_name sram_clk_$name -net_name sram_clk_$name
+    lappend drivers [driver_input [sram_pin $inst]]
+  }
+  insert_buffer -buffer_cell $clock_buffer -net core_clk -load_pins $drivers \
+    -location [list $x $middle] -buffer_name sram_clk_stack -net_name sram_clk_stack
+  set stack [driver_input [lindex $drivers 0]]
+  insert_buffer -buffer_cell $clock_buffer -net core_clk -load_pins [list $stack] \
+    -location [list $x [expr {$bottom - 50.0}]] -buffer_name sram_clk_foot -net_name sram_clk_foot
+  lappend feet [driver_input $stack]
+}
+
+set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+insert_buffer -buffer_cell $clock_buffer -net core_clk -load_pins $feet \
+  -location [list $port_x 30.0] -buffer_name sram_clk_trunk -net_name sram_clk_trunk
+
+# Drive the clock port into one buffer beside it, so that its slew stays within the limit
+insert_buffer -buffer_cell $clock_buffer -net core_clk -load_pins [net_loads core_clk] \
+  -location [list $port_x 2.0] -buffer_name core_clk_port -net_name core_clk_port
+set ring_box [[lindex [[$block findBTerm ring_clk] getBPins] 0] getBBox]
+insert_buffer -buffer_cell $clock_buffer -net ring_clk -load_pins [net_loads ring_clk] \
+  -location [list [expr {([$ring_box xMin] + [$ring_box xMax]) / 2.0 / $dbu}] 2.0] \
+  -buffer_name ring_clk_port -net_name ring_clk_port
+
+# Legalize the new buffers and tie their supplies
+detailed_placement
+global_connect
+
+# Mean clock arrival at the register and SRAM clock pins at the slow corner
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+estimate_parasitics -placement
+set register_pins [get_pins -of_objects [get_cells -hier -filter "ref_name =~ SDF*"] -filter "name == CLK"]
+set sram_clock_pins [get_pins [lmap inst $srams {sram_pin $inst}]]
+
+# Delay the SRAM branch ahead of its trunk until it leads the registers by about 120 ps
+set lead_target 120.0
+set trunk_delays 0
+while 1 {
+  set lead [expr {[mean_arrival $register_pins] - [mean_arrival $sram_clock_pins]}]
+  puts [format "cts: SRAM branch leads the registers by %.1f ps with %d trunk delays" $lead $trunk_delays]
+  if {$lead < $lead_target + 15.0 || $trunk_delays >= 12} {
+    break
+  }
+  incr trunk_delays
+  set trunk_input [driver_input [lindex $feet 0]]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_$lvt -net [net_of $trunk_input] -load_pins [list $trunk_input] \
+    -location [list $port_x [expr {30.0 - 2.0 * $trunk_delays}]] \
+    -buffer_name sram_clk_delay$trunk_delays -net_name sram_clk_delay$trunk_delays
+  detailed_placement
+  global_connect
+  estimate_parasitics -placement
+}
+write_db $build/cts/tree.odb
+
+# Time with the built tree: source the constraints again so that port budgets follow it
+set ::clock_tree_built 1
+read_sdc constraints/${design}_func.sdc
+estimate_parasitics -placement
+report_clock_skew -setup -corner slow > $build/reports/cts_skew.rpt
+report_clock_skew -hold -corner fast >> $build/reports/cts_skew.rpt
+report_wns -max
+report_tns -max
+report_wns -min
+report_tns -min
+
+# Repair setup at the slow corner and hold at the fast one, then legalize
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10000
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+detailed_placement
+global_connect
+check_placement -verbose
+estimate_parasitics -placement
+write_db $build/cts/cts.odb
+
+# Report the repaired timing
+report_checks -corner slow -path_delay max -group_path_count 10 -fields {slew cap fanout} \
+  -format full_clock_expanded > $build/reports/cts_setup.rpt
+report_checks -corner fast -path_delay min -group_path_count 10 -fields {slew cap fanout} \
+  -format full_clock_expanded > $build/reports/cts_hold.rpt
+report_wns -max
+report_tns -max
+report_wns -min
+report_tns -min
+report_design_area

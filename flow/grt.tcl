@@ -1,0 +1,43 @@
+# Global route
+
+source flow/setup.tcl
+read_db $build/cts/cts.odb
+set_dont_use $dont_use_cells
+set ::clock_tree_built 1
+read_sdc constraints/${design}_func.sdc
+source $platform/setRC.tcl
+file mkdir $build/grt $build/reports
+
+# Route signals on M2 to M7 and clocks on M5 and M6
+set_routing_layers -signal M2-M7 -clock M5-M6
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file $build/reports/grt_congestion.rpt
+estimate_parasitics -global_routing
+report_wns -max
+report_tns -max
+report_wns -min
+report_tns -min
+
+# Repair on global-route parasitics, then route the changed nets again
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 3 -max_buffer_percent 10
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repaired.rpt
+check_placement -verbose
+write_db $build/grt/grt.odb
+
+# Report timing on the repaired global route
+estimate_parasitics -global_routing
+report_checks -corner slow -path_delay max -group_path_count 10 -fields {slew cap fanout} \
+  -format full_clock_expanded > $build/reports/grt_setup.rpt
+report_checks -corner fast -path_delay min -group_path_count 10 -fields {slew cap fanout} \
+  -format full_clock_expanded > $build/reports/grt_hold.rpt
+report_wns -max
+report_tns -max
+report_wns -min
+report_tns -min
+report_design_area

@@ -1,0 +1,134 @@
+# Scan chain reorder by clock leaf
+
+# Reorder each chain after the tree is built, so that neighbours in a chain share a leaf
+# buffer and shift paths need few hold buffers. Leaves keep the order in which the placement
+# stitch first reaches them, and flops keep that order within a leaf, so every chain still
+# follows its strip of the core and the winner registers stay in location order.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Find the scan input reached from a net, through buffers only
+proc next_scan_input {net visited_var} {
+  upvar $visited_var visited
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master] && [$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+        return $iterm
+      }
+      if {[string match BUF* $master]} {
+        lappend visited $inst
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return ""
+}
+
+proc driver_input {pin} {
+  set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+  string cat [get_full_name [get_cells -of_objects $driver]] /A
+}
+
+proc leaf_order {flops} {
+  set leaves [dict create]
+  foreach flop $flops {
+    dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  concat {*}[dict values $leaves]
+}
+
+for {set index 0} {$index < 9} {incr index} {
+  set visited {}
+
+  # Walk the chain as stitched
+  set head [next_scan_input [[$block findBTerm "scan_in\[$index\]"] getNet] visited]
+  set head_net [$head getNet]
+  set flops {}
+  set scan_input $head
+  while {$scan_input ne ""} {
+    set flop [$scan_input getInst]
+    lappend flops $flop
+    set scan_input [next_scan_input [[$flop findITerm QN] getNet] visited]
+  }
+
+  # Find the scan output's port buffer
+  set out_net [[$block findBTerm "scan_out\[$index\]"] getNet]
+  set out_buffer ""
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set out_buffer [[$iterm getInst] findITerm A]
+    }
+  }
+  if {$out_buffer eq ""} {
+    error "scan_reorder: scan_out\[$index\] has no port buffer"
+  }
+
+  # Keep a synchronizer's first stage off the chain's end
+  set order [leaf_order $flops]
+  if {[string match *_sync.stage* [[lindex $order end] getName]]} {
+    set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+  }
+
+  # Stitch in the new order
+  foreach flop $order {
+    [$flop findITerm SI] disconnect
+  }
+  set previous $head_net
+  foreach flop $order {
+    [$flop findITerm SI] connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+  $out_buffer disconnect
+  $out_buffer connect $previous
+
+  # Repeat the scan output's long wire to its port buffer, every 60 um
+  lassign [[lindex $order end] getLocation] from_x from_y
+  lassign [[$out_buffer getInst] getLocation] to_x to_y
+  set length [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / double($dbu)}]
+  set load [string cat [[$out_buffer getInst] getName] /A]
+  set repeaters [expr {int($length / 60.0)}]
+  for {set step $repeaters} {$step > 0} {incr step -1} {
+    set fraction [expr {double($step) / ($repeaters + 1)}]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_[string map {VT ""} [lindex $vt_flavours 0]] \
+      -load_pins [list $load] -buffer_name scan_out_repeater -net_name scan_out_repeater \
+      -location [list [expr {($from_x + ($to_x - $from_x) * $fraction) / $dbu}] [expr {($from_y + ($to_y - $from_y) * $fraction) / $dbu}]]
+    set load [driver_input $load]
+  }
+
+  # Remove buffers and scan nets left without loads
+  set removed 0
+  foreach inst [lreverse $visited] {
+    set net [[$inst findITerm Y] getNet]
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  foreach flop $flops {
+    set net [[$flop findITerm QN] getNet]
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+
+  # Count the leaf changes along the chain
+  set changes 0
+  set last_leaf ""
+  foreach flop $order {
+    set leaf [[$flop findITerm CLK] getNet]
+    if {$leaf ne $last_leaf} {
+      incr changes
+      set last_leaf $leaf
+    }
+  }
+  puts "scan_reorder: chain $index, [llength $order] flops on $changes leaves, $removed buffers removed, $repeaters repeaters to scan_out"
+}
