@@ -1,5 +1,5 @@
 # Rusizi-BPR sign-off configuration
-include = "signoff/rusizi_bpr.limits.toml"
+include = ["signoff/rusizi_bpr.limits.toml", "signoff/rusizi_bpr.sources.toml"]
 design = "design.json"
 
 [files]
