@@ -10,3 +10,7 @@ place_s8_replicated,placement,-268.5,-84849,-4.9,,,30501,"S = 8 (2df069a), repli
 place_s8_abc_lvt_rvt,placement,-69.9,-1012,-4.1,,,29680,"S = 8 (805d290), ABC area script against 842 ps, LVT and RVT"
 place_s8_abc_slvt,placement,0.0,0,-6.1,,,29450,"S = 8 (805d290), ABC area script, LVT RVT SLVT; SLVT 20.2% of cells"
 place_s8_global_route,global route,-34.6,-34.6,-5.9,0,,29450,"902e9af placed database; global-route parasitics; 18.8% of routing resources used"
+cts_first,clock tree,10.3,0,stopped,,,,"placed database of 70679b6; 4,606 shift hold misses, SRAM lead 84.2 ps, port slew 209 ps; stopped in hold repair"
+cts_reorder,clock tree,-8.3,-8.3,0.0,,,,"chains reordered by leaf; 1,930 hold buffers; scan_out[7] long wire"
+cts_third,clock tree,0.0,0,0.0,,,29783,"55c0645; SRAM lead 121.7 ps; 1,926 hold buffers; placement parasitics"
+grt_first,global route,0.0,0,0.0,0,,29810,"55c0645; 19.93% of resources; before repair -12.6 ps setup, -13.7 ps hold; 334 hold buffers"
