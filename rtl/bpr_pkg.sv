@@ -65,12 +65,15 @@ package bpr_pkg;
 
   // HEVC luma taps, row = phase
   function automatic int tap(input int phase, input int index);
-    int taps [4][8];
-    taps[0] = '{0, 0, 0, 64, 0, 0, 0, 0};
-    taps[1] = '{-1, 4, -10, 58, 17, -5, 1, 0};
-    taps[2] = '{-1, 4, -11, 40, 40, -11, 4, -1};
-    taps[3] = '{0, 1, -5, 17, 58, -10, 4, -1};
-    return taps[phase][index];
+    int taps [8];
+    case (phase)
+      0: taps = '{0, 0, 0, 64, 0, 0, 0, 0};
+      1: taps = '{-1, 4, -10, 58, 17, -5, 1, 0};
+      2: taps = '{-1, 4, -11, 40, 40, -11, 4, -1};
+      3: taps = '{0, 1, -5, 17, 58, -10, 4, -1};
+      default: taps = '{0, 0, 0, 0, 0, 0, 0, 0};
+    endcase
+    return taps[index];
   endfunction
 
 endpackage
