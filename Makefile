@@ -16,7 +16,7 @@ OPENROAD ?= openroad
 SIGNOFF ?= signoff
 PYTHON_EXE ?= python3
 
-.PHONY: all synth synth-modules floorplan place cts grt route gds check-floorplan early function turnaround ci picture clean FORCE
+.PHONY: all synth synth-modules floorplan place cts grt route gds check-floorplan early function turnaround scan-sim ci picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -146,6 +146,10 @@ function:
 # Step turnaround measured on the RTL
 turnaround:
 	sh scripts/turnaround.sh
+
+# Scan shift through every chain on the netlist of ODB (default: the placed database)
+scan-sim:
+	sh scripts/scan_sim.sh
 
 ci: function turnaround check-floorplan early
 
