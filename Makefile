@@ -16,7 +16,7 @@ OPENROAD ?= openroad
 SIGNOFF ?= signoff
 PYTHON_EXE ?= python3
 
-.PHONY: all synth synth-modules floorplan place cts grt route gds check-floorplan check-cells early function turnaround scan-sim ci picture clean FORCE
+.PHONY: all synth synth-modules floorplan place cts grt route gds check-floorplan check-clocks check-cells early function turnaround scan-sim ci picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -136,7 +136,10 @@ $(BUILD)/final/final.gds: $(BUILD)/final/final.odb
 check-floorplan: $(BUILD)/place/placed.odb
 	$(STAGE_ENV) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
-# Cell mix of a layout database, by default the final one (ODB picks another)
+# Clock tree and cell mix of a layout database, by default the final one (ODB picks another)
+check-clocks:
+	$(STAGE_ENV) OPENROAD=$(OPENROAD) $(OPENROAD) -no_init -exit scripts/check_clocks.tcl
+
 check-cells:
 	$(STAGE_ENV) $(OPENROAD) -no_init -exit scripts/check_cells.tcl
 
