@@ -247,7 +247,7 @@ foreach scene_name {slow fast} {
       }
     }
     if {![llength $times]} {
-      check latency/$mode/$scene_name/$clock_name 0 "no register has an arrival of $clock_name"
+      check latency/$mode/$scene_name/$clock_name 0 "no register clock pin receives a rising edge of $clock_name"
       continue
     }
     lassign [summary $times] least mean most
@@ -305,14 +305,16 @@ foreach lib_pin [get_lib_pins */SDFHx1_ASAP7_75t_*/CLK] {
   set sink_pin_cap [expr {max($sink_pin_cap, [get_property $lib_pin capacitance])}]
 }
 set added_cap [expr {5 * $sink_pin_cap}]
+proc leaf_slew {net} {
+  global slow
+  tcl::mathfunc::max {*}[lmap pin [loads_of $net] {pin_slew $pin $slow}]
+}
+
 set measured {}
 dict for {leaf registers_on_leaf} $leaves {
   set net [get_nets $leaf]
-  set worst 0.0
-  foreach pin [loads_of $net] {
-    set worst [expr {max($worst, [pin_slew $pin $slow])}]
-  }
-  dict set measured $leaf [list [llength [loads_of $net]] $registers_on_leaf $worst [expr {[$net wire_capacitance $slow max] * 1e15}]]
+  set wire_cap [expr {[$net wire_capacitance $slow max] * 1e15}]
+  dict set measured $leaf [list [llength [loads_of $net]] $registers_on_leaf [leaf_slew $net] $wire_cap]
 }
 say ""
 say [format "Winner clock leaves at the slow corner, five more sinks at %.3f fF each" $sink_pin_cap]
@@ -321,9 +323,9 @@ dict for {leaf entry} $measured {
   lassign $entry loads registers_on_leaf worst wire_cap
   set net [get_nets $leaf]
   set_load $wire_cap $net
-  set before [tcl::mathfunc::max {*}[lmap pin [loads_of $net] {pin_slew $pin $slow}]]
+  set before [leaf_slew $net]
   set_load [expr {$wire_cap + $added_cap}] $net
-  set after [tcl::mathfunc::max {*}[lmap pin [loads_of $net] {pin_slew $pin $slow}]]
+  set after [leaf_slew $net]
   set estimate [expr {$worst + $after - $before}]
   say [format "  %-56s %5d %9d %9.1f %11.1f" $leaf $loads $registers_on_leaf $worst $estimate]
   check winner/leaf/$leaf [expr {$estimate <= $limit}] \
