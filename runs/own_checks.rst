@@ -120,3 +120,110 @@ delay apart from 100 ps on flop outputs, so shift timing is left to the
 sign-off's ``shift`` mode, and capture is not simulated. The 16 synchronizer
 flops stay plain and belong to no chain, so no chain ends on a
 synchronizer's first stage, and scan does not test them.
+
+Clock tree check
+----------------
+
+``scripts/check_clocks.tcl`` (``make check-clocks``) times each mode in an
+OpenROAD session of its own, on extracted parasitics where the database is
+routed and on placement estimates with clock wires on M5 where it is not.
+It walks each clock from its port through buffers and clock gates to the
+register and SRAM clock pins, and reads the slew at every pin it passes,
+rise and fall in early and late analysis, at both corners. Latency is the
+late arrival of the rising edge at a register clock pin. You can point it
+at another database with ``ODB``.
+
+On the clock tree database of the third run in the first clock tree record
+(flow of commit 55c0645) the check fails on two real faults::
+
+   $ make check-clocks ODB=build/rusizi_bpr/cts/cts.odb
+   FAIL slew/func/slow: 12169 clock-network pins checked, worst 170.8 ps, 126 over 60.0 ps
+   FAIL slew/func/fast: 12169 clock-network pins checked, worst 164.0 ps, 79 over 60.0 ps
+   PASS sram/drivers: 12 SRAM clock pins, 0 without a buffer of their own
+   PASS winner/leaf/clknet_2_0__leaf_u_cost.u_winner_gate.gated_clk: 13 loads, 18.1 ps now, 20.9 ps with five more sinks, limit 60.0 ps
+   FAIL latency/shift/slow/core_clk: 5361 of 9992 register clock pins receive no rising edge of core_clk
+   check_clocks: 2 item(s) failed
+
+Every pin over the limit is the input of a leaf buffer under the clock
+gates of ``u_interp.g_delay[0]`` and ``[1]``. On
+``clknet_2_3_0_u_interp.g_delay[0].line_clk``, for example, one
+``BUFx12f`` at (86, 195) um drives 16 leaf buffers spread from (127, 139)
+to (153, 221) um through 36 fF of wire. The wire sets the slew, so it is
+nearly as high at the fast corner as at the slow one.
+
+In the shift mode the rising edge does not pass the 13 clock gates. The
+Liberty view of ``ICGx1`` carries the rising edge only on its unconditional
+CLK to GCLK arc, and OpenSTA disables that arc once case analysis makes SE
+constant (``report_disabled_edges`` lists ``u_cost.u_cand_gate.u_icg CLK
+GCLK constant SE=1``). Only the falling edge reaches the 5,361 gated
+registers, and ``check_setup`` counts 9,229 unconstrained endpoints in that
+mode. The latency of ``core_clk`` in the shift mode below therefore covers
+the 4,631 ungated registers alone.
+
+=============  ===========  ========  ==========================  =========  ============  =========
+Mode, corner   Worst slew   Over 60   ``core_clk`` min/mean/max   Skew       ``ring_clk``  SRAM lead
+=============  ===========  ========  ==========================  =========  ============  =========
+func, SS       170.8 ps     126       395.6 / 432.9 / 479.0 ps    83.5 ps    104.4 ps      125.7 ps
+func, FF       164.0 ps     79        243.6 / 269.6 / 305.3 ps    61.7 ps    59.9 ps       70.3 ps
+shift, SS      170.8 ps     126       413.6 / 438.4 / 479.0 ps    65.4 ps    104.4 ps      131.1 ps
+shift, FF      164.0 ps     79        254.4 / 272.0 / 304.2 ps    49.8 ps    59.9 ps       72.8 ps
+=============  ===========  ========  ==========================  =========  ============  =========
+
+The ``ring_clk`` column gives the least latency of its 131 registers, whose
+skew is 2.5 ps at SS and 2.9 ps at FF. The twelve SRAM clock pins sit
+within 11.1 ps of each other.
+
+The 44 winner register flops (``u_cost.best_*``) sit on four leaves of 9
+to 13 loads at 15.0 to 18.1 ps. The room for five more sinks is estimated
+from the slew that each leaf's driver gives into a lumped load with and
+without five ``SDFHx1`` clock pins (0.558 fF each, the largest of any
+threshold voltage and corner). Five real ``SDFHx1`` flops connected to two
+of the leaves in a scratch session, beside their loads and on placement
+parasitics estimated again, raised their slew from 18.1 to 20.8 ps and from
+15.0 to 18.3 ps, against estimates of 20.9 and 17.7 ps.
+
+With the limit lowered below the leaves' slew, the leaf items fail too::
+
+   $ LIMIT_PS=15 make check-clocks ODB=build/rusizi_bpr/cts/cts.odb
+   FAIL slew/func/slow: 12169 clock-network pins checked, worst 170.8 ps, 11809 over 15.0 ps
+   FAIL winner/leaf/clknet_2_0__leaf_u_cost.u_winner_gate.gated_clk: 13 loads, 18.1 ps now, 20.9 ps with five more sinks, limit 15.0 ps
+   check_clocks: mode func: 6 item(s) failed
+
+A missing database and a mode without an SDC stop it before timing::
+
+   $ make check-clocks ODB=build/rusizi_bpr/cts/missing.odb
+   FAIL input/database: build/rusizi_bpr/cts/missing.odb
+   check_clocks: inputs: 1 item(s) failed
+   $ MODES="func scan" make check-clocks ODB=build/rusizi_bpr/cts/cts.odb
+   FAIL input/scan: constraints/rusizi_bpr_scan.sdc
+   check_clocks: inputs: 1 item(s) failed
+
+Cell mix and outline check
+--------------------------
+
+``scripts/check_cells.tcl`` (``make check-cells``) counts every standard
+cell except fill, decap and tap cells, and takes the share whose master
+ends in ``_SL``. ASAP7 gives its decaps the fill class, so both are told
+apart by name. Utilization is the area of the standard cells with taps,
+without fill and decap, plus the macros, over the core. On the same
+database::
+
+   $ make check-cells ODB=build/rusizi_bpr/cts/cts.odb
+   PASS slvt: 19.6% of 81882 standard cells (fill, decap and tap cells left out), limit 32.0%
+   PASS outline: die 204.39 x 265.68 um, height over width 1.300 against 1.3
+   FIGURE utilization_pct 56.96
+   FIGURE core_area_um2 52290.3
+   check_cells: all items passed
+
+The cells take 11,110.2 um2 with 5,116 taps and the macros 18,673.2 um2.
+With a lowered limit and with a missing database it fails::
+
+   $ SLVT_LIMIT_PCT=15 make check-cells ODB=build/rusizi_bpr/cts/cts.odb
+   FAIL slvt: 19.6% of 81882 standard cells (fill, decap and tap cells left out), limit 15.0%
+   check_cells: 1 item(s) failed
+   $ make check-cells ODB=build/rusizi_bpr/cts/missing.odb
+   FAIL input/database: build/rusizi_bpr/cts/missing.odb
+   check_cells: 1 item(s) failed
+
+Neither check has run on a routed database yet, so the extraction path of
+the clock check is untried.
