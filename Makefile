@@ -16,7 +16,7 @@ OPENROAD ?= openroad
 SIGNOFF ?= signoff
 PYTHON_EXE ?= python3
 
-.PHONY: all synth synth-modules floorplan place cts grt route gds check-floorplan check-clocks check-cells early function turnaround scan-sim ci picture clean FORCE
+.PHONY: all synth synth-modules floorplan place cts grt route gds check-floorplan check-clocks check-cells early function turnaround scan-sim reset-sim ci picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -157,6 +157,10 @@ turnaround:
 # Scan shift through every chain on the netlist of ODB (default: the placed database)
 scan-sim:
 	sh scripts/scan_sim.sh
+
+# Four-state reset simulation of the RTL
+reset-sim:
+	sh scripts/reset_sim.sh
 
 ci: function turnaround check-floorplan early
 

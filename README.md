@@ -76,6 +76,7 @@ global placement with its own floorplan and scan check, and `signoff run
 | `make place` | Placement, repair and timing at the slow corner |
 | `make turnaround` | The step turnaround on the RTL, failing above 18 cycles |
 | `make scan-sim` | A scan shift through all nine chains on the netlist of `ODB` (by default the placed database) |
+| `make reset-sim` | A four-state simulation (Icarus) of the RTL through both resets, failing where a control output is unknown, or high while its domain is in reset |
 | `make check-clocks` | Clock-path slew at every clock-tree pin (at most 60 ps), insertion, skew and the SRAM lead in each mode and corner, the SRAM clock drivers and the winner leaf's room for five sinks, on the final database or `ODB` |
 | `make check-cells` | SLVT share (at most 32%), utilization, core area and outline (1.3:1 within 1%) of the final database or `ODB` |
 | `make picture` | The small layout picture in `runs/` |
