@@ -227,3 +227,130 @@ With a lowered limit and with a missing database it fails::
 
 Neither check has run on a routed database yet, so the extraction path of
 the clock check is untried.
+
+Reset simulation
+----------------
+
+``scripts/reset_sim.sh`` (``make reset-sim``) builds the block RTL from the
+file list in ``design.json`` with the SRAM model in ``sim/`` and the kit's
+clock gate model, in Icarus Verilog 13. Version 12 leaves the delayed
+signals of the kit's timing checks undriven, so every clock gate would give
+X, and the script refuses it. Both resets are held low together for 95
+``core_clk`` and 8 ``ring_clk`` cycles against the specification's minimum
+of 4 cycles each, with ``scan_en`` low, ``pixel_phase`` alternating and
+every other input at a known idle value. The testbench follows each
+domain's reset as the specification times it (the registers clear at the
+third rising edge after assertion and run again from the third after
+release). From that first edge on it samples every cycle of each domain and
+fails on the first condition that applies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Known in every cycle
+     - Low while its domain is in reset
+   * - ``fill_tready``, ``job_ready``, ``result_valid``
+     - yes
+     - yes (``core_rst_n``)
+   * - ``ring_in_ready``, ``ring_out_valid``
+     - yes
+     - yes (``ring_rst_n``)
+   * - ``scan_out``
+     - yes
+     - no
+   * - ``result_data``, ``ring_out_data``
+     - only while ``result_valid`` or ``ring_out_valid`` is high
+     - no
+
+After release the inputs stay idle for 500 core cycles, five words pass
+through the ring slave (a write and a read of LAMBDA, a read of SYNC, a
+command for the next slave and a response), and 100 more core cycles
+follow. That is 865 core and 70 ring cycles, 95 and 8 of them in reset, in
+under a second of wall-clock time. A missing tool or file, a compile error,
+a time-out (``TIME_LIMIT``, 60 s) or a run without a verdict fails the
+script. ``RTL_DIR`` takes a copy of the RTL folder instead of ``rtl/``.
+
+On the RTL of commit cdacdfd the check fails, because Icarus Verilog 13
+cannot build three units::
+
+   $ make reset-sim
+   reset_sim: Icarus Verilog version 13.0 (stable) (v13_0)
+   reset_sim: compiling 13 RTL files with Icarus Verilog
+   rtl/bpr_interp.sv:41: sorry: unpacked array parameters are not supported yet.
+   rtl/bpr_interp.sv:42: sorry: unpacked array parameters are not supported yet.
+   rtl/bpr_interp.sv:84: sorry: unpacked array parameters are not supported yet.
+   reset_sim: FAIL, compile error, log in build/reset_sim/compile.log
+
+Icarus stops on each of these constructs in turn, as the ones before it are
+rewritten:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Construct
+     - Icarus Verilog 13
+   * - ``bpr_interp.sv``
+     - Unpacked array parameters ``SLOT_TAP``, ``SLOT_DIGIT`` and
+       ``NEGATIVE_WEIGHT``
+     - Not supported
+   * - ``bpr_interp.sv``
+     - A variable index ahead of a further select (``stack_row[bank][...]``,
+       ``s2_stack_row[slice_bank][...]``, ``delay_line[line_group][...]``)
+     - Error, or an assertion failure in the elaborator
+   * - ``bpr_satd.sv``
+     - A part-select of a packed array as a target
+       (``row_transform[lane*POINTS +: POINTS]``) and a variable index ahead
+       of a further select (``s4_quadrant_pair[lane][row][...]``)
+     - Assertion failure, then errors
+   * - ``bpr_seq.sv``
+     - Assignment of a whole unpacked array (``load_origin = pass_origin_q``)
+     - Error
+
+The runs below were made on a scratch copy of ``rtl/`` in which these lines
+were rewritten (constant tables as functions and flat vectors, array
+assignments as loops over the elements). Each rewritten module was proved
+equivalent to the committed one with Yosys (``read_slang``, ``synth
+-flatten``, ``equiv_simple`` and ``equiv_induct``, with the clock gate cell
+modelled alike on both sides): all 158,001 signal bits that Yosys paired
+in ``bpr_interp``, 27,039 in ``bpr_satd`` and 692 in ``bpr_seq``. On that copy
+the check passes::
+
+   $ RTL_DIR=<copy> sh scripts/reset_sim.sh
+   reset_tb: phase 2, core domain in reset at core cycle 3, checking from here on
+   reset_tb: ring domain in reset at ring cycle 3, checking from here on
+   reset_tb: phase 3, both resets released at 80200 ps, after 95 core and 8 ring cycles low (minimum 4 each)
+   reset_tb: core domain out of reset at core cycle 98
+   reset_tb: ring domain out of reset at ring cycle 11
+   reset_tb: fill_tready 1, job_ready 0, result_valid 0, ring_in_ready 1, ring_out_valid 0
+   reset_tb: checked 865 core cycles (95 in reset) and 70 ring cycles (8 in reset), 5 data samples under valid
+   RESET PASS: fill_tready, job_ready, result_valid, ring_in_ready, ring_out_valid and scan_out known in every cycle, low in reset
+   reset_sim: PASS in 0 s
+
+A second copy, in which ``bank_full`` and ``in_use`` of ``bpr_fill`` lost
+their reset, fails. ``fill_tready`` keeps its own reset and is low in
+reset, but it loads X at the first transfer edge after release, and
+``job_ready`` follows once the settings have arrived from the ring::
+
+   reset_tb: core domain out of reset at core cycle 98
+   FAIL core cycle 99 (83358 ps): fill_tready is X, unknown
+   FAIL core cycle 131 (110302 ps): job_ready is X, unknown
+   RESET FAIL: fill_tready from core cycle 99, 769 samples
+   RESET FAIL: job_ready from core cycle 131, 737 samples
+   RESET FAIL: 1506 failed samples
+   reset_sim: FAIL, see the lines above
+
+A copy with the reset value of ``ring_in_ready`` set to 1 fails in reset
+(``FAIL ring cycle 3 (31733 ps): ring_in_ready is 1 while its domain is in
+reset``), and Icarus Verilog 12, a missing RTL file and a run cut at its
+time limit each fail the script before any verdict.
+
+No control output was unknown in any checked cycle. ``ring_out_data`` and
+``result_data`` come from data registers without a reset, so they are
+unknown until the first ring word and the first result. The five ring
+words came out with known data. No job runs, so ``result_data`` was never
+read under ``result_valid``. Icarus takes the else branch of an ``if`` whose
+condition is unknown, so an unknown that reaches an output only through
+such a branch goes unseen here. The run covers the start from power-up
+with both resets together, not a reset of one domain alone.
