@@ -38,25 +38,41 @@ module bpr_interp
 
   // Signed power-of-two digits of the taps by phase, one adder tree row per slot
   localparam int SLOTS = 16;
-  localparam int SLOT_TAP [SLOTS] = '{0, 1, 2, 2, 2, 3, 3, 3, 4, 4, 4, 5, 5, 5, 6, 7};
-  localparam int SLOT_DIGIT [SLOTS][4] = '{
-    '{0, -1, -1, 0},
-    '{0, 4, 4, 1},
-    '{0, -8, -8, -4},
-    '{0, -2, -2, -1},
-    '{0, 0, -1, 0},
-    '{64, 64, 32, 16},
-    '{0, -4, 8, 1},
-    '{0, -2, 0, 0},
-    '{0, 16, 32, 64},
-    '{0, 1, 8, -4},
-    '{0, 0, 0, -2},
-    '{0, -4, -8, -8},
-    '{0, -1, -2, -2},
-    '{0, 0, -1, 0},
-    '{0, 1, 4, 4},
-    '{0, 0, -1, -1}
-  };
+  function automatic int slot_tap(input int slot);
+    case (slot)
+      0: return 0;
+      1: return 1;
+      2, 3, 4: return 2;
+      5, 6, 7: return 3;
+      8, 9, 10: return 4;
+      11, 12, 13: return 5;
+      14: return 6;
+      default: return 7;
+    endcase
+  endfunction
+
+  function automatic int slot_digit(input int slot, input int index);
+    logic [SLOTS*4*8-1:0] digits;
+    digits = {
+      -8'sd1, -8'sd1, 8'sd0, 8'sd0,
+      8'sd4, 8'sd4, 8'sd1, 8'sd0,
+      8'sd0, -8'sd1, 8'sd0, 8'sd0,
+      -8'sd2, -8'sd2, -8'sd1, 8'sd0,
+      -8'sd8, -8'sd8, -8'sd4, 8'sd0,
+      -8'sd2, 8'sd0, 8'sd0, 8'sd0,
+      -8'sd4, 8'sd8, 8'sd1, 8'sd0,
+      8'sd64, 8'sd32, 8'sd16, 8'sd0,
+      8'sd0, 8'sd0, -8'sd2, 8'sd0,
+      8'sd1, 8'sd8, -8'sd4, 8'sd0,
+      8'sd16, 8'sd32, 8'sd64, 8'sd64,
+      8'sd0, -8'sd1, 8'sd0, 8'sd0,
+      -8'sd1, -8'sd2, -8'sd2, 8'sd0,
+      -8'sd4, -8'sd8, -8'sd8, 8'sd0,
+      8'sd1, 8'sd4, 8'sd4, 8'sd0,
+      8'sd0, -8'sd1, -8'sd1, 8'sd0
+    };
+    return int'($signed(digits[8*(4*slot + index) +: 8]));
+  endfunction
 
   function automatic int digit_shift(input int digit);
     int magnitude;
@@ -74,14 +90,12 @@ module bpr_interp
     int weight;
     weight = 0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if (SLOT_DIGIT[slot][phase] < 0) begin
-        weight += -SLOT_DIGIT[slot][phase];
+      if (slot_digit(slot, phase) < 0) begin
+        weight += -slot_digit(slot, phase);
       end
     end
     return weight;
   endfunction
-
-  localparam int NEGATIVE_WEIGHT [4] = '{negative_weight(0), negative_weight(1), negative_weight(2), negative_weight(3)};
 
   // An operand u stands for u - bias and a negative digit takes the complement mask - u,
   // so that every row is non-negative. One constant row per phase restores the sum. Each group
@@ -95,17 +109,17 @@ module bpr_interp
     for (int slot = 0; slot < SLOTS; slot++) begin
       slot_phase = phase[slot*SLOT_GROUPS/SLOTS];
       for (int index = 0; index < 4; index++) begin
-        if (SLOT_DIGIT[slot][index] < 0) begin
-          term = CSA_WIDTH'(operand[SLOT_TAP[slot]] ^ 16'(mask)) << digit_shift(SLOT_DIGIT[slot][index]);
+        if (slot_digit(slot, index) < 0) begin
+          term = CSA_WIDTH'(operand[slot_tap(slot)] ^ 16'(mask)) << digit_shift(slot_digit(slot, index));
           rows[slot] |= {CSA_WIDTH{slot_phase[index]}} & term;
-        end else if (SLOT_DIGIT[slot][index] > 0) begin
-          term = CSA_WIDTH'(operand[SLOT_TAP[slot]]) << digit_shift(SLOT_DIGIT[slot][index]);
+        end else if (slot_digit(slot, index) > 0) begin
+          term = CSA_WIDTH'(operand[slot_tap(slot)]) << digit_shift(slot_digit(slot, index));
           rows[slot] |= {CSA_WIDTH{slot_phase[index]}} & term;
         end
       end
     end
     for (int index = 0; index < 4; index++) begin
-      rows[SLOTS] |= {CSA_WIDTH{phase[SLOT_GROUPS-1][index]}} & CSA_WIDTH'(-64 * bias - mask * NEGATIVE_WEIGHT[index]);
+      rows[SLOTS] |= {CSA_WIDTH{phase[SLOT_GROUPS-1][index]}} & CSA_WIDTH'(-64 * bias - mask * negative_weight(2'(index)));
     end
     return rows;
   endfunction
@@ -151,14 +165,16 @@ module bpr_interp
   logic [1:0][STACK_WIDTH-1:0]   stack_row;
 
   always_comb begin
+    logic [STACK_WIDTH-1:0] bank_row;
     for (int bank = 0; bank < 2; bank++) begin
       for (int half = 0; half < 2; half++) begin
         if (s1_list) begin
-          stack_row[bank][half*STACK_WIDTH/2 +: STACK_WIDTH/2] = win_rd_data[256*(bank*4 + 2 + half) +: STACK_WIDTH/2];
+          bank_row[half*STACK_WIDTH/2 +: STACK_WIDTH/2] = win_rd_data[256*(bank*4 + 2 + half) +: STACK_WIDTH/2];
         end else begin
-          stack_row[bank][half*STACK_WIDTH/2 +: STACK_WIDTH/2] = win_rd_data[256*(bank*4 + half) +: STACK_WIDTH/2];
+          bank_row[half*STACK_WIDTH/2 +: STACK_WIDTH/2] = win_rd_data[256*(bank*4 + half) +: STACK_WIDTH/2];
         end
       end
+      stack_row[bank] = bank_row;
     end
   end
 
@@ -197,7 +213,7 @@ module bpr_interp
 
     always_comb begin
       for (int sample = 0; sample < 2 * HALF_WIDTH; sample++) begin
-        slice[sample] = s2_stack_row[slice_bank][sample*SAMPLE_WIDTH + sample_bit];
+        slice[sample] = slice_bank ? s2_stack_row[1][sample*SAMPLE_WIDTH + sample_bit] : s2_stack_row[0][sample*SAMPLE_WIDTH + sample_bit];
       end
       for (int bit_index = 0; bit_index < OFFSET_WIDTH; bit_index++) begin
         if (slice_offset[bit_index]) begin
@@ -374,9 +390,11 @@ module bpr_interp
       localparam int GROUP = k * SLOT_GROUPS / FILTER_TAPS;
 
       always_comb begin
+        logic [DELAY_ROWS-1:0][S-1:0][T_WIDTH-1:0] group_rows;
         operand[k] = '0;
         for (int line_group = 0; line_group < BEATS_PER_ROW; line_group++) begin
-          operand[k] |= {16{group_select[GROUP][line_group]}} & delay_line[line_group][DELAY_ROWS-1-k][column];
+          group_rows = delay_line[line_group];
+          operand[k] |= {16{group_select[GROUP][line_group]}} & group_rows[DELAY_ROWS-1-k][column];
         end
       end
     end

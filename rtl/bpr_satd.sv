@@ -83,7 +83,9 @@ module bpr_satd
           end
         end
       end
-      row_transform[lane*POINTS +: POINTS] = value;
+      for (int point = 0; point < POINTS; point++) begin
+        row_transform[lane*POINTS + point] = value[point];
+      end
     end
   end
 
@@ -262,15 +264,22 @@ module bpr_satd
   always_comb begin
     logic [3:0]           low_sum;
     logic [SUM_WIDTH-1:0] low_carry;
+    logic [1:0][SUM_WIDTH-1:0] lane_pair;
+    logic [SUM_WIDTH-1:0] pair_row;
     final_rows = '0;
     low_carry = '0;
     final_rows[0] = CSA_WIDTH'({first_pipe[SATD_LATENCY-2] ? '0 : running_sum, 2'b10});
     for (int lane = 0; lane < LANES; lane++) begin
+      lane_pair = s4_quadrant_pair[lane];
       for (int row = 0; row < 2; row++) begin
-        final_rows[1 + 2*lane + row] = CSA_WIDTH'({s4_quadrant_pair[lane][row][SUM_WIDTH-1:2], lane == 0 ? s4_quadrant_pair[lane][row][1:0] : 2'b00});
+        pair_row = lane_pair[row];
+        final_rows[1 + 2*lane + row] = CSA_WIDTH'({pair_row[SUM_WIDTH-1:2], lane == 0 ? pair_row[1:0] : 2'b00});
       end
       if (lane > 0) begin
-        low_sum = 4'(s4_quadrant_pair[lane][0][1:0]) + 4'(s4_quadrant_pair[lane][1][1:0]) + 4'd2;
+        pair_row = lane_pair[0];
+        low_sum = 4'(pair_row[1:0]) + 4'd2;
+        pair_row = lane_pair[1];
+        low_sum = low_sum + 4'(pair_row[1:0]);
         low_sum[1:0] = 2'b00;
         low_carry += SUM_WIDTH'(low_sum);
       end

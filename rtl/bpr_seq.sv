@@ -359,13 +359,19 @@ module bpr_seq
   always_comb begin
     if (load_new_pass) begin
       load_vector = pass_vec_q;
-      load_origin = pass_origin_q;
+      for (int axis = 0; axis < 2; axis++) begin
+        load_origin[axis] = pass_origin_q[axis];
+      end
     end else if (load_new_step) begin
       load_vector = step_vec;
-      load_origin = step_origin;
+      for (int axis = 0; axis < 2; axis++) begin
+        load_origin[axis] = step_origin[axis];
+      end
     end else begin
       load_vector = next_vec_q;
-      load_origin = next_origin_q;
+      for (int axis = 0; axis < 2; axis++) begin
+        load_origin[axis] = next_origin_q[axis];
+      end
     end
   end
 
