@@ -50,17 +50,27 @@ proc pin_net {iterm name} {
   return $net
 }
 
-# Move an output port onto a net, and remove a tie cell that it leaves without loads
+# Move an output port onto a net, and remove the cells that drove its old net and are left
+# without loads. A dead buffer would keep the port's net name, so a written netlist would
+# drive the port twice.
 proc drive_port {port net} {
   set old [$port getNet]
   $port disconnect
   $port connect $net
-  if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
-    set loads [$old getITerms]
-    if {[llength $loads] == 1 && [string match TIE* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-      odb::dbInst_destroy [[lindex $loads 0] getInst]
-      odb::dbNet_destroy $old
+  while {$old ne "NULL" && [llength [$old getBTerms]] == 0 && [llength [$old getITerms]] <= 1} {
+    set driver [lindex [$old getITerms] 0]
+    odb::dbNet_destroy $old
+    set old "NULL"
+    if {$driver eq ""} {
+      break
     }
+    set inst [$driver getInst]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set old [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
   }
 }
 
