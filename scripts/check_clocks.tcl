@@ -69,7 +69,17 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
+  # Pass the extraction to the timer through a SPEF file, because extract_parasitics
+  # alone leaves every net of the timer without parasitics
+  close [file tempfile spef]
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+
+  # Silence the warning for each node of a net that shares its name with an instance,
+  # which the scan repeaters do. Every clock net is checked for parasitics below.
+  suppress_message STA 1652
+  read_spef $spef
+  file delete $spef
   say "Parasitics extracted from the routed wires"
 } else {
   source $platform/setRC.tcl
@@ -206,6 +216,27 @@ if {![dict size $registers]} {
   finish "check_clocks: mode $mode"
 }
 
+# Check that every clock net carries wire parasitics
+set slow [sta::find_scene slow]
+set clock_nets 0
+set bare {}
+dict for {name entry} $network {
+  lassign $entry pin kind
+  if {$kind ni {port buffer_out gate_out}} {
+    continue
+  }
+  set net [expr {$kind eq "port" ? [[$pin term] net] : [$pin net]}]
+  if {$net eq "NULL" || ![llength [loads_of $net]]} {
+    continue
+  }
+  incr clock_nets
+  if {[$net wire_capacitance $slow max] <= 0.0} {
+    lappend bare [get_full_name $net]
+  }
+}
+check parasitics [expr {$clock_nets > 0 && [llength $bare] == 0}] \
+  [string trimright "[llength $bare] of $clock_nets clock nets without wire capacitance [join [lrange $bare 0 4] {, }]"]
+
 # Check the clock-path slew and report insertion and skew at each corner. The path
 # iterators read arrivals that only a full timing update finds.
 sta::worst_slack_cmd max
@@ -283,7 +314,6 @@ check sram/drivers [expr {[llength $sram_insts] == 12 && [llength $shared] == 0}
   [string trimright "[llength $sram_insts] SRAM clock pins, [llength $shared] without a buffer of their own [join $shared {, }]"]
 
 # Measure the winner register's clock leaves at the slow corner
-set slow [sta::find_scene slow]
 set winners {}
 foreach inst [$block getInsts] {
   if {[string match u_cost.best_* [$inst getName]]} {
