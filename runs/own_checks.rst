@@ -225,8 +225,42 @@ With a lowered limit and with a missing database it fails::
    FAIL input/database: build/rusizi_bpr/cts/missing.odb
    check_cells: 1 item(s) failed
 
-Neither check has run on a routed database yet, so the extraction path of
-the clock check is untried.
+Routed database
+---------------
+
+On the first routed database (``make route`` on the third clock tree run)
+both checks ran with their defaults. ``extract_parasitics`` alone left every
+net of the timer without parasitics (the winner leaf read 0 fF of wire
+after it), so the clock check writes the extraction to a temporary SPEF and
+reads it back, and fails where a clock net has no wire capacitance::
+
+   $ make check-clocks
+   PASS parasitics: 0 of 868 clock nets without wire capacitance
+   FAIL slew/func/slow: 12169 clock-network pins checked, worst 129.7 ps, 78 over 60.0 ps
+   FAIL slew/func/fast: 12169 clock-network pins checked, worst 115.8 ps, 58 over 60.0 ps
+   PASS winner/leaf/clknet_2_0__leaf_u_cost.u_winner_gate.gated_clk: 13 loads, 20.9 ps now, 23.7 ps with five more sinks, limit 60.0 ps
+   check_clocks: 2 item(s) failed
+   $ make check-cells
+   PASS slvt: 19.5% of 82225 standard cells (fill, decap and tap cells left out), limit 32.0%
+   FIGURE utilization_pct 57.01
+   check_cells: all items passed
+
+The worst pins are again the leaf buffer inputs under ``u_interp.g_delay``,
+now with the leaf buffers of the ungated register tree
+(``clkbuf_leaf_176_core_clk_regs/A`` at 114.0 ps). The shift mode fails as
+on the tree database.
+
+=============  ===========  ========  ==========================  =========  ============  =========
+Mode, corner   Worst slew   Over 60   ``core_clk`` min/mean/max   Skew       ``ring_clk``  SRAM lead
+=============  ===========  ========  ==========================  =========  ============  =========
+func, SS       129.7 ps     78        354.4 / 406.4 / 469.7 ps    115.2 ps   97.0 ps       121.0 ps
+func, FF       115.8 ps     58        207.1 / 243.6 / 293.5 ps    86.4 ps    53.3 ps       64.2 ps
+shift, SS      129.7 ps     78        405.8 / 425.8 / 469.7 ps    63.9 ps    97.0 ps       140.4 ps
+shift, FF      115.8 ps     58        242.7 / 257.3 / 293.5 ps    50.8 ps    53.3 ps       77.8 ps
+=============  ===========  ========  ==========================  =========  ============  =========
+
+The SRAM clock pins spread over 42.1 ps at SS after routing, against 11.1 ps
+on placement estimates.
 
 Reset simulation
 ----------------
