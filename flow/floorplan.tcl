@@ -58,14 +58,18 @@ proc outline {area} {
 set macro_width [expr {[[[lindex $macros 0] getMaster] getWidth] / double($dbu)}]
 set macro_height [expr {[[[lindex $macros 0] getMaster] getHeight] / double($dbu)}]
 
+# Leave 0.48 um (ten M4 tracks) between stacked macros. Abutted, the router's patch on a
+# pin at the foot of one macro breaks M4 spacing to the obstruction of the macro below.
+set stack_gap 0.48
+
 # Place three stacks of four macros along the north edge, west to east: bank a, bank b,
 # block buffers. Window stacks face their pins to the interpolation channel, the block
 # buffers to the SATD channel. The width between the stacks is split 52:45 between the
 # interpolation and SATD channels.
 proc place_stacks {width height} {
-  global macros macro_width macro_height margin site_width interp_channel bank_b_x stack_bottom
+  global macros macro_width macro_height margin site_width interp_channel bank_b_x stack_bottom stack_gap
   set block [ord::get_db_block]
-  set stack_bottom [expr {$margin + $height - 4 * $macro_height}]
+  set stack_bottom [expr {$margin + $height - 4 * $macro_height - 3 * $stack_gap}]
   set channels [expr {$width - 3 * $macro_width}]
   set interp_channel [expr {$site_width * round($channels * 52.0 / 97.0 / $site_width)}]
   set bank_b_x [expr {$margin + $macro_width + $interp_channel}]
@@ -77,6 +81,9 @@ proc place_stacks {width height} {
     set y [expr {$margin + $height}]
     foreach wrapper $wrappers {
       set y [expr {$y - $macro_height}]
+      if {$wrapper ne [lindex $wrappers 0]} {
+        set y [expr {$y - $stack_gap}]
+      }
       set matches [lsearch -all -inline -glob [lmap inst $macros {$inst getName}] $wrapper.*]
       if {[llength $matches] != 1} {
         error "floorplan: expected one macro in $wrapper, found [llength $matches]"

@@ -76,6 +76,7 @@ set stacks {
   middle R0 {u_win_b_l0_left u_win_b_l0_right u_win_b_l1_left u_win_b_l1_right}
   east R0 {u_orig u_pred_l1 u_pred_l0 u_target}
 }
+set stack_gap [expr {round(0.48 * $dbu)}]
 set macro_boxes {}
 set stack_x {}
 foreach {side orientation wrappers} $stacks {
@@ -95,7 +96,7 @@ foreach {side orientation wrappers} $stacks {
     set ok [expr {[$inst getOrient] eq $orientation && [$box yMax] == $top && [$box xMin] == $x
                   && [$inst isFixed]}]
     check macro/$wrapper $ok [format "%s at (%.2f, %.2f) um, %s" [$inst getOrient] [um [$box xMin]] [um [$box yMin]] [$inst getPlacementStatus]]
-    set top [$box yMin]
+    set top [expr {[$box yMin] - $stack_gap}]
   }
   dict set stack_x $side $x
 }
