@@ -17,6 +17,12 @@ write_db $build/place/global.odb
 
 source flow/scan_stitch.tcl
 
+# Give every load of a constant its own tie cell beside it. Synthesis ties the zero result
+# bits and other constants to one cell, whose net then spans the die.
+set lvt [string map {VT ""} [lindex $vt_flavours 0]]
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_$lvt/L
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_$lvt/H
+
 # Buffer every port but the clocks, and repair slew, capacitance and fanout. Both modes hold
 # scan_en constant, so lift its case analysis while the repair sees its 11,000 loads.
 unset_case_analysis [get_ports scan_en]
