@@ -1,8 +1,9 @@
 # Supply feed points at the bumps
 
-# The encoder die's bumps sit on a 50 um grid for each rail, the two rails offset by 25 um
-# in both directions, on every second M9 strap of their net. Each bump is a 16 um pad, so
-# its current enters the strap under it, modelled as points 2 um apart along the strap.
+# The encoder die's bumps sit on a 50 um grid for each rail, in rows 50 um apart, with the
+# two rails 25 um apart along a row. Each bump is a 16 um pad centred on an M9 strap of its
+# net, so its current enters every strap of that net under the pad, modelled as points
+# 2 um apart along each strap.
 if {![info exists ::env(DATABASE)] || ![info exists ::env(OUTPUT)]} {
   error "power_sources: set DATABASE and OUTPUT"
 }
@@ -45,12 +46,13 @@ foreach {net offset} {VDD 0.0 VSS 25.0} {
   }
   set bumps 0
   set columns [lsort -real -unique [lmap box $boxes {expr {([lindex $box 0] + [lindex $box 2]) / 2.0}}]]
-  set first [expr {$offset > 0 ? 1 : 0}]
-  for {set y [expr {25.0 + $offset}]} {$y < $height - $pad / 2} {set y [expr {$y + $pitch}]} {
-    foreach strap_x [lmap {even odd} [lrange $columns $first end] {set even}] {
+  set first [expr {[lindex $columns 0] + $offset}]
+  for {set y 25.0} {$y < $height - $pad / 2} {set y [expr {$y + $pitch}]} {
+    for {set x $first} {$x < $width - $pad / 2} {set x [expr {$x + $pitch}]} {
       foreach box $boxes {
         lassign $box x0 y0 x1 y1
-        if {abs(($x0 + $x1) / 2.0 - $strap_x) > 0.001} {
+        set strap_x [expr {($x0 + $x1) / 2.0}]
+        if {abs($strap_x - $x) > $pad / 2} {
           continue
         }
         for {set along [expr {$y - $pad / 2}]} {$along <= $y + $pad / 2} {set along [expr {$along + 2.0}]} {
