@@ -82,29 +82,78 @@ dict for {pin_x insts} $stacks {
     set name [string map {.u_ram "" . _} [$inst getName]]
     insert_buffer -buffer_cell $sram_driver -net core_clk -load_pins [sram_pin $inst] \
       -location [list $x [expr {[lindex [pin_centre $inst] 1] - 1.0}]] \
-      -buffer_name sram_clk_$name -net_name sram_clk_$name
+      -buffer_name sram_clk_driver_$name -net_name sram_clk_$name
     lappend drivers [driver_input [sram_pin $inst]]
   }
   insert_buffer -buffer_cell $clock_buffer -net core_clk -load_pins $drivers \
-    -location [list $x $middle] -buffer_name sram_clk_stack -net_name sram_clk_stack
+    -location [list $x $middle] -buffer_name sram_clk_stack_buffer -net_name sram_clk_stack
   set stack [driver_input [lindex $drivers 0]]
   insert_buffer -buffer_cell $clock_buffer -net core_clk -load_pins [list $stack] \
-    -location [list $x [expr {$bottom - 50.0}]] -buffer_name sram_clk_foot -net_name sram_clk_foot
+    -location [list $x [expr {$bottom - 50.0}]] -buffer_name sram_clk_foot_buffer -net_name sram_clk_foot
   lappend feet [driver_input $stack]
 }
 
 set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
 insert_buffer -buffer_cell $clock_buffer -net core_clk -load_pins $feet \
-  -location [list $port_x 30.0] -buffer_name sram_clk_trunk -net_name sram_clk_trunk
+  -location [list $port_x 30.0] -buffer_name sram_clk_trunk_buffer -net_name sram_clk_trunk
 
 # Drive the clock port into one buffer beside it, so that its slew stays within the limit
 insert_buffer -buffer_cell $clock_buffer -net core_clk -load_pins [net_loads core_clk] \
-  -location [list $port_x 2.0] -buffer_name core_clk_port -net_name core_clk_port
+  -location [list $port_x 2.0] -buffer_name core_clk_port_buffer -net_name core_clk_port
 set ring_box [[lindex [[$block findBTerm ring_clk] getBPins] 0] getBBox]
 insert_buffer -buffer_cell $clock_buffer -net ring_clk -load_pins [net_loads ring_clk] \
   -location [list [expr {([$ring_box xMin] + [$ring_box xMax]) / 2.0 / $dbu}] 2.0] \
-  -buffer_name ring_clk_port -net_name ring_clk_port
+  -buffer_name ring_clk_port_buffer -net_name ring_clk_port
+
+# Repeat clock wires longer than 60 um, then split every tree net whose loads still see
+# more than 45 ps of slew at the slow corner on placement parasitics into two halves, with
+# a buffer at each half's centre. The tree builder leaves some branch nets of the gated
+# trees with 16 far-apart leaf buffers.
+proc worst_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+
+proc split_net {loads} {
+  global block clock_buffer
+  set points [lmap pin $loads {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    list [get_full_name $pin] $x $y
+  }]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set points [lsort -integer -index $axis $points]
+  set middle [expr {[llength $points] / 2}]
+  foreach half [list [lrange $points 0 [expr {$middle - 1}]] [lrange $points $middle end]] {
+    set x [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap point $half {lindex $point 1}]]] / [llength $half] / [$block getDbUnitsPerMicron]}]
+    set y [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap point $half {lindex $point 2}]]] / [llength $half] / [$block getDbUnitsPerMicron]}]
+    insert_buffer -buffer_cell $clock_buffer -load_pins [lmap point $half {lindex $point 0}] \
+      -location [list $x $y] -buffer_name clock_split_buffer -net_name clock_split
+  }
+}
+
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 60
+for {set pass 1} {$pass <= 6} {incr pass} {
+  estimate_parasitics -placement
+  set split 0
+  foreach driver [get_cells {clkbuf_* delaybuf_* sram_clk_* core_clk_port* ring_clk_port* clock_split_buffer*}] {
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == output"]] -filter "direction == input"]
+    if {[llength $loads] >= 2 && [worst_slew $loads] > 45.0} {
+      split_net $loads
+      incr split
+    }
+  }
+  puts "cts: pass $pass split $split tree nets over 45 ps"
+  if {$split == 0} {
+    break
+  }
+}
 
 # Legalize the new buffers and tie their supplies
 detailed_placement
@@ -134,9 +183,9 @@ while 1 {
   }
   incr trunk_delays
   set trunk_input [driver_input [lindex $feet 0]]
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_$lvt -net [net_of $trunk_input] -load_pins [list $trunk_input] \
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_$lvt -net [net_of $trunk_input] -load_pins [list $trunk_input] \
     -location [list $port_x [expr {30.0 - 2.0 * $trunk_delays}]] \
-    -buffer_name sram_clk_delay$trunk_delays -net_name sram_clk_delay$trunk_delays
+    -buffer_name sram_clk_delay_buffer_$trunk_delays -net_name sram_clk_delay$trunk_delays
   detailed_placement
   global_connect
   estimate_parasitics -placement

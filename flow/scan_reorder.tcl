@@ -98,7 +98,7 @@ for {set index 0} {$index < 9} {incr index} {
   for {set step $repeaters} {$step > 0} {incr step -1} {
     set fraction [expr {double($step) / ($repeaters + 1)}]
     insert_buffer -buffer_cell BUFx4f_ASAP7_75t_[string map {VT ""} [lindex $vt_flavours 0]] \
-      -load_pins [list $load] -buffer_name scan_out_repeater -net_name scan_out_repeater \
+      -load_pins [list $load] -buffer_name scan_out_repeater -net_name scan_out_repeated \
       -location [list [expr {($from_x + ($to_x - $from_x) * $fraction) / $dbu}] [expr {($from_y + ($to_y - $from_y) * $fraction) / $dbu}]]
     set load [driver_input $load]
   }
