@@ -16,7 +16,7 @@ OPENROAD ?= openroad
 SIGNOFF ?= signoff
 PYTHON_EXE ?= python3
 
-.PHONY: all synth synth-modules floorplan place cts grt route gds check-floorplan check-clocks check-cells early function turnaround scan-sim reset-sim ci picture clean FORCE
+.PHONY: all synth synth-modules floorplan place cts grt route finish gds views signoff check-floorplan check-clocks check-cells early function turnaround scan-sim reset-sim ci picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -70,6 +70,7 @@ PLACE_INPUTS := $(BUILD)/pdn/inputs.key $(COMMON_TCL) flow/place.tcl flow/scan_s
 CTS_INPUTS := $(BUILD)/place/inputs.key $(COMMON_TCL) flow/cts.tcl flow/scan_reorder.tcl
 GRT_INPUTS := $(BUILD)/cts/inputs.key $(COMMON_TCL) flow/grt.tcl
 ROUTE_INPUTS := $(BUILD)/grt/inputs.key $(COMMON_TCL) flow/route.tcl
+FINISH_INPUTS := $(BUILD)/route/inputs.key $(COMMON_TCL) flow/finish.tcl
 
 floorplan: $(BUILD)/pdn/pdn.odb
 
@@ -109,13 +110,21 @@ $(BUILD)/grt/inputs.key: $(BUILD)/cts/cts.odb FORCE
 $(BUILD)/grt/grt.odb: $(BUILD)/grt/inputs.key
 	$(call run_stage,flow/grt.tcl,grt)
 
-route: $(BUILD)/final/final.odb
+route: $(BUILD)/route/routed.odb
 
 $(BUILD)/route/inputs.key: $(BUILD)/grt/grt.odb FORCE
 	$(call stage_key,$(ROUTE_INPUTS))
 
-$(BUILD)/final/final.odb: $(BUILD)/route/inputs.key
+$(BUILD)/route/routed.odb: $(BUILD)/route/inputs.key
 	$(call run_stage,flow/route.tcl,route)
+
+finish: $(BUILD)/final/final.odb
+
+$(BUILD)/final/inputs.key: $(BUILD)/route/routed.odb FORCE
+	$(call stage_key,$(FINISH_INPUTS))
+
+$(BUILD)/final/final.odb: $(BUILD)/final/inputs.key
+	$(call run_stage,flow/finish.tcl,finish)
 
 # Stream out, with the technology's layer table made to find the LEFs from the DEF's folder
 LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -131,6 +140,28 @@ $(BUILD)/final/final.gds: $(BUILD)/final/final.odb
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/final/final.def \
 	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/final/klayout.lyt \
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/gds.log
+
+# Hand-off views: GDS, abstract, timing model and parasitics for each corner, netlist, SDC
+views: $(BUILD)/final/final.gds
+	for corner in slow fast; do \
+	  CORNER=$$corner $(STAGE_ENV) $(OPENROAD) -no_init -exit flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_$$corner.log || exit 1; \
+	done
+	cp $(BUILD)/final/final.gds $(BUILD)/views/$(DESIGN).gds
+	cp $(BUILD)/final/final.v $(BUILD)/views/$(DESIGN).v
+	cp constraints/$(DESIGN)_*.sdc $(BUILD)/views/
+	ls -l $(BUILD)/views
+
+# Sign-off of the routed block: the command's checks, then the own checks of the layout.
+# Every check runs, and the target fails if any of them does.
+OWN_CHECKS := check-clocks check-cells scan-sim reset-sim turnaround
+
+signoff: $(BUILD)/final/final.gds
+	@status=0; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/full || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check ODB=$(BUILD)/final/final.odb || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # Checks
 check-floorplan: $(BUILD)/place/placed.odb
@@ -148,7 +179,7 @@ early: $(BUILD)/place/placed.odb
 
 # Sign-off checks of the function, with mutants
 function:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
 # Step turnaround measured on the RTL
 turnaround:
