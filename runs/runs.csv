@@ -14,3 +14,4 @@ cts_first,clock tree,10.3,0,stopped,,,,"placed database of 70679b6; 4,606 shift 
 cts_reorder,clock tree,-8.3,-8.3,0.0,,,,"chains reordered by leaf; 1,930 hold buffers; scan_out[7] long wire"
 cts_third,clock tree,0.0,0,0.0,,,29783,"55c0645; SRAM lead 121.7 ps; 1,926 hold buffers; placement parasitics"
 grt_first,global route,0.0,0,0.0,0,,29810,"55c0645; 19.93% of resources; before repair -12.6 ps setup, -13.7 ps hold; 334 hold buffers"
+route_first,detailed route,24.5,0,-10.5,0,7,10988,"55c0645 flow, sign-off on extracted parasitics; 7 M4 markers at stacked SRAMs; IR 3.72%; port skew 51.7 ps"
