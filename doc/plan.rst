@@ -173,7 +173,11 @@ four-phase handshakes whose request and acknowledge pass through
 
 Mode ``func`` sets ``scan_en`` to 0 by case analysis, and mode ``shift``
 sets it to 1 with both clocks at 10 ns. Scan flops are swapped in and
-stitched by location after placement. Chains 0 to 7 run on ``core_clk`` with
+stitched by location after global placement. Once the clock tree is built,
+each chain is reordered so that neighbours share a clock leaf: leaves keep
+the order in which the location stitch reaches them, and flops keep that
+order within a leaf. The two synchronizers' flops stay plain flops outside
+the chains. Chains 0 to 7 run on ``core_clk`` with
 about 1,270 flops each (10,200 / 8), and chain 8 holds the ring slave's flops
 on ``ring_clk``, so no chain crosses a domain. Every ``bpr_clock_gate`` takes
 ``scan_en`` on its test enable, so every gated flop shifts.
@@ -224,7 +228,9 @@ across the stacks limits placement, not density. The first scan-swapped
 synthesis, with taps and clock gates, sets the real cell area, and the
 outline is fixed from it at RTL freeze.
 
-Three stacks of four macros (4 x 46.8 = 187.2 um tall) abut the north edge,
+Three stacks of four macros (4 x 46.8 + 3 x 0.48 = 188.6 um tall, with ten
+M4 tracks between the macros of a stack so that a pin at a macro's foot
+keeps its spacing to the macro below) abut the north edge,
 and the data flows west to east.
 
 ============================================ ======== =======================================================================
@@ -274,19 +280,23 @@ Layer  Direction  Use
 M1, M2 Horizontal Rails on every 0.27 um row
 M5     Vertical   Straps, and over each SRAM a macro grid to its M4 supply pins
 M6     Horizontal Straps over the whole core
-M7     Vertical   Sparse straps, which leave M7 free for signals
+M7     Vertical   Straps at 10.8 um, which leave most of M7 to signals
 M8     Horizontal Straps
 M9     Vertical   Straps under the bumps, which carry the feed points
 ====== ========== ===========================================================
 
 The M5 and M6 straps start from the kit's widths (0.12 and 0.288 um) and
 pitch (5.4 um). Vias use the multi-cut classes on V3 to V6 and 0.046 um and
-0.057 um cut spacing on V7 and V8. M8 and M9 straps stay within 2 um wide,
-with two cuts above 1.805 um.
+0.057 um cut spacing on V7 and V8. M8 and M9 straps are 1.6 um wide at a
+12.5 um pitch for each rail. M9 is thin, so at 25 um a rail the first
+routed block dropped 3.7% at the workload's power (the first routed block's
+record in ``runs/``).
 
 The supplies come straight from the encoder die's bumps above the block.
-Each rail's bumps are 50 um apart, about 4 x 5 = 20 over the core, and each
-is modelled as a feed point on an M9 strap of its rail under its 16 um pad.
+Each rail's bumps are 50 um apart in rows 50 um apart, the two rails 25 um
+apart along a row, about 4 x 5 = 20 a rail over the core, and each
+is modelled as feed points 2 um apart along the M9 strap of its rail under
+its 16 um pad (``scripts/power_sources.tcl`` writes them).
 The block's own M9 straps take the bumps, so no die-level grid adds drop in
 series with the block's, and the whole budget below is the block's share.
 
