@@ -18,6 +18,9 @@ module bpr_tb;
   localparam int RING_RESET_CYCLES = 4;
   localparam real RING_PERIOD = 10.0;
 
+  // a domain's registers clear at this rising edge of its clock after its reset is asserted
+  localparam int RESET_EDGES = 3;
+
   // neighbour modes
   localparam int STEADY = 0;
   localparam int RANDOM = 1;
@@ -110,7 +113,7 @@ module bpr_tb;
   int error_count;
   longint core_cycle;
   longint ring_cycle;
-  bit bench_started;
+  bit bench_started = 1'b0;
 
   task automatic finish_bench();
     if (error_count == 0) begin
@@ -288,6 +291,7 @@ module bpr_tb;
   int core_reset_phase;
   int core_reset_count;
   bit core_outputs_reset;
+  bit core_reset_acted = 1'b0;
   int core_restarts;
   bit stability_armed;
   bit stability_last_transfer;
@@ -314,17 +318,20 @@ module bpr_tb;
         core_reset_count = 0;
       end
       core_reset_count++;
-      if (core_reset_count == CORE_RESET_CYCLES) restart_sources();
+      if (core_reset_count == RESET_EDGES + 1) begin
+        core_reset_acted = 1'b1;
+        restart_sources();
+      end
     end else if (core_reset_phase == 1) begin
-      if (core_reset_count < CORE_RESET_CYCLES) restart_sources();
+      if (core_reset_count <= RESET_EDGES) restart_sources();
       core_reset_phase = 2;
       core_reset_count = 1;
     end else if (core_reset_phase == 2) begin
       core_reset_count++;
       if (core_reset_count > 8) core_reset_phase = 0;
     end
-    core_outputs_reset = (core_reset_phase == 1 && core_reset_count >= CORE_RESET_CYCLES)
-                      || (core_reset_phase == 2 && core_reset_count <= 3);
+    core_outputs_reset = (core_reset_phase == 1 && core_reset_count > RESET_EDGES)
+                      || (core_reset_phase == 2 && core_reset_count <= RESET_EDGES);
   endtask
 
   // check what the core shows in reset and between transfer edges
@@ -346,7 +353,7 @@ module bpr_tb;
   endtask
 
   function automatic bit sources_running();
-    return !(core_reset_phase == 1 && core_reset_count < CORE_RESET_CYCLES);
+    return !(core_reset_phase == 1 && core_reset_count <= RESET_EDGES);
   endfunction
 
   // result sink: mode decision
@@ -485,12 +492,17 @@ module bpr_tb;
   always @(posedge core_clk) begin
     core_cycle++;
     track_core_reset();
-    monitor_core_ports();
-    if (!pixel_phase) begin
-      serve_results();
-      drive_jobs();
-      drive_fill();
+
+    // leave the ports alone until the first reset has cleared the core registers
+    if (core_reset_acted) begin
+      monitor_core_ports();
+      if (!pixel_phase) begin
+        serve_results();
+        drive_jobs();
+        drive_fill();
+      end
     end
+
     if (bench_started && core_cycle - last_core_transfer > IDLE_LIMIT) begin
       report_error($sformatf("watchdog: no fill, job or result transfer for %0d cycles (fill %0d.%0d, job %0d, result %0d of %0d)",
                              IDLE_LIMIT, fill_pos, fill_beat, job_pos, result_pos, play_len));
@@ -543,6 +555,7 @@ module bpr_tb;
   int ring_reset_phase;
   int ring_reset_count;
   bit ring_outputs_reset;
+  bit ring_reset_acted = 1'b0;
 
   task automatic settings_changed();
     settings_epoch++;
@@ -591,6 +604,7 @@ module bpr_tb;
         ring_reset_count = 0;
       end
       ring_reset_count++;
+      if (ring_reset_count == RESET_EDGES + 1) ring_reset_acted = 1'b1;
     end else if (ring_reset_phase == 1) begin
       ring_reset_phase = 2;
       ring_reset_count = 1;
@@ -616,8 +630,8 @@ module bpr_tb;
       ring_reset_count++;
       if (ring_reset_count > 4) ring_reset_phase = 0;
     end
-    ring_outputs_reset = (ring_reset_phase == 1 && ring_reset_count >= RING_RESET_CYCLES)
-                      || (ring_reset_phase == 2 && ring_reset_count <= 3);
+    ring_outputs_reset = (ring_reset_phase == 1 && ring_reset_count > RESET_EDGES)
+                      || (ring_reset_phase == 2 && ring_reset_count <= RESET_EDGES);
   endtask
 
   task automatic receive_ring_word(input logic [31:0] word);
@@ -659,9 +673,8 @@ module bpr_tb;
     ring_words_accepted++;
   endtask
 
-  always @(posedge ring_clk) begin
-    ring_cycle++;
-    track_ring_reset();
+  // check and drive the ring ports
+  task automatic serve_ring_ports();
     if (ring_outputs_reset && (ring_in_ready || ring_out_valid)) begin
       report_error($sformatf("ring in reset but ring_in_ready %b ring_out_valid %b", ring_in_ready, ring_out_valid));
     end
@@ -696,6 +709,14 @@ module bpr_tb;
     end else begin
       ring_out_ready <= 1'b1;
     end
+  endtask
+
+  always @(posedge ring_clk) begin
+    ring_cycle++;
+    track_ring_reset();
+
+    // leave the ports alone until the first reset has cleared the ring registers
+    if (ring_reset_acted) serve_ring_ports();
   end
 
   // ring transactions
@@ -1458,7 +1479,6 @@ module bpr_tb;
     error_count = 0;
     core_cycle = 0;
     ring_cycle = 0;
-    bench_started = 1'b0;
     case_jobs = 0;
     play_len = 0;
 
