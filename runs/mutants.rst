@@ -49,3 +49,16 @@ Result of the last run (scratch copy of commit efe9c1d)::
    PASS  mutants      2 of 2 items passed, 177 s
            note: survivor 32 (all): rtl/bpr_interp.sv:310: bit 0 of a constant inverted in 's5_line_enable <= '0;'
            note: survivor 111 (control): rtl/bpr_fill.sv:166: u_fill.orig_far_valid_next inverted in 'if (rst) begin'
+
+The first whole sign-off run (the first routed block's record) drew the
+same two survivors after the units were rewritten for Icarus Verilog, under
+new numbers::
+
+   PASS  mutants      2 of 2 items passed, 1510 s
+           note: survivor 31 (all): rtl/bpr_interp.sv:326: bit 0 of a constant inverted in 's5_line_enable <= '0;', in the logic of u_interp.s5_line_enable (Yosys's $mux, pin A, bit 0 of 2)
+           note: survivor 111 (control): rtl/bpr_fill.sv:166: u_fill.orig_far_valid_next inverted in 'if (rst) begin', in the logic of u_fill.orig_far_valid
+
+After the testbench stopped judging ports before each domain's first reset
+(commit 637740d), ``--only coverage,mutants`` gave 97.1% of lines and 94.9%
+of branches, 29 of 30 mutants killed over all modules and 19 of 20 in the
+control logic, with the same two survivors.
