@@ -193,7 +193,7 @@ scan-sim:
 reset-sim:
 	sh scripts/reset_sim.sh
 
-ci: function turnaround check-floorplan early
+ci: function turnaround reset-sim check-floorplan early scan-sim
 
 # Small layout picture for the README, reduced from the placement stage's picture
 picture: $(BUILD)/place/placed.odb
