@@ -15,3 +15,5 @@ cts_reorder,clock tree,-8.3,-8.3,0.0,,,,"chains reordered by leaf; 1,930 hold bu
 cts_third,clock tree,0.0,0,0.0,,,29783,"55c0645; SRAM lead 121.7 ps; 1,926 hold buffers; placement parasitics"
 grt_first,global route,0.0,0,0.0,0,,29810,"55c0645; 19.93% of resources; before repair -12.6 ps setup, -13.7 ps hold; 334 hold buffers"
 route_first,detailed route,24.5,0,-10.5,0,7,10988,"55c0645 flow, sign-off on extracted parasitics; 7 M4 markers at stacked SRAMs; IR 3.72%; port skew 51.7 ps"
+cts_second,clock tree,0.0,0,0.0,,,29790,"aab738e flow; clock slew repaired, worst 49.9 ps; skew 74.0 ps; SRAM lead 102.5 ps; 1,892 hold buffers"
+grt_second,global route,0.0,0,0.0,0,,29793,"20.17% of resources; hold -3.0 ps before repair, 30 hold buffers"
