@@ -24,54 +24,37 @@ report_tns -max
 report_wns -min
 report_tns -min
 
-# Repair the last misses in place: free the fill, repair, and route the changed nets again.
-# Hold repair runs first because the extracted tree has more skew than the estimates.
-remove_fillers
+# Repair the last misses, if there are any: free the fill, repair, and route every signal
+# net again along fresh guides. An incremental detailed route of the database that was
+# read back rerouted from no guides and stopped at 2.7 million markers.
 set block [ord::get_db_block]
-
-# Record each routed net's pins and where they sit
-proc net_pins {net} {
-  lsort [lmap iterm [$net getITerms] {
-    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] @ [[$iterm getInst] getLocation]
-  }]
-}
-set routed_pins [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    dict set routed_pins [$net getName] [net_pins $net]
+set setup_misses [llength [find_timing_paths -path_delay max -slack_max -0.01 -group_path_count 1]]
+set hold_misses [llength [find_timing_paths -path_delay min -slack_max -0.01 -group_path_count 1]]
+puts "finish: setup misses $setup_misses, hold misses $hold_misses"
+set repaired [expr {$setup_misses + $hold_misses > 0}]
+if {$repaired} {
+  remove_fillers
+  repair_timing -hold -hold_margin 3 -max_buffer_percent 5
+  repair_timing -setup -setup_margin 0
+  detailed_placement
+  set fillers {}
+  foreach vt $vt_flavours {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+      lappend fillers ${cell}_ASAP7_75t_[string map {VT ""} $vt]
+    }
   }
-}
-
-global_route -start_incremental
-repair_timing -hold -hold_margin 3 -max_buffer_percent 5
-repair_timing -setup -setup_margin 0
-detailed_placement
-global_connect
-
-# Take the wires off every net whose pins changed or moved, so that the router redoes them
-set rerouted 0
-dict for {name pins} $routed_pins {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [net_pins $net] eq $pins} {
-    continue
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
-  odb::dbWire_destroy [$net getWire]
-  incr rerouted
+  set_global_routing_layer_adjustment M2-M7 0.25
+  global_route -congestion_iterations 30
+  detailed_route -save_guide_updates -output_drc $build/reports/finish_drc.rpt -verbose 1
 }
-puts "finish: wires of $rerouted nets removed for rerouting"
-global_route -end_incremental
-detailed_route -save_guide_updates -output_drc $build/reports/finish_drc.rpt -verbose 1
-
-# Fill the rows again and tie the supplies
-set fillers {}
-foreach vt $vt_flavours {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fillers ${cell}_ASAP7_75t_[string map {VT ""} $vt]
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
 
 # Write the database before extraction, which drops the router's patches
 write_db $build/final/final.odb

@@ -19,11 +19,12 @@ report_tns -max
 report_wns -min
 report_tns -min
 
-# Repair on global-route parasitics, then route the changed nets again
+# Repair on global-route parasitics, then route the changed nets again. Hold keeps 15 ps
+# because the first routed block lost up to 11 ps of hold from these estimates to extraction.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 3 -max_buffer_percent 10
+repair_timing -hold -hold_margin 15 -max_buffer_percent 10
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repaired.rpt
