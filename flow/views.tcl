@@ -27,9 +27,13 @@ read_sdc constraints/${design}_func.sdc
 # Drop the clock ports' driving cell, which the model would count into every arc
 set_drive 0 [get_ports {core_clk ring_clk}]
 
-# Extract and write the parasitics and the timing model
+# Extract and write the parasitics, and read them back: on its own the extraction leaves
+# the timer's nets without wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/views/${design}_$corner.spef
+read_spef $build/views/${design}_$corner.spef
+
+# Write the timing model
 write_timing_model -library_name ${design}_$corner $build/views/${design}_$corner.lib
 report_wns -max
 report_wns -min
