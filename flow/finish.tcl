@@ -24,16 +24,20 @@ report_tns -max
 report_wns -min
 report_tns -min
 
-# Repair the last misses, if there are any: free the fill, repair, and route every signal
+# Repair the last misses of timing, slew and capacitance, if there are any: free the fill,
+# repair, and route every signal
 # net again along fresh guides. An incremental detailed route of the database that was
 # read back rerouted from no guides and stopped at 2.7 million markers.
 set block [ord::get_db_block]
 set setup_misses [llength [find_timing_paths -path_delay max -slack_max -0.01 -group_path_count 1]]
 set hold_misses [llength [find_timing_paths -path_delay min -slack_max -0.01 -group_path_count 1]]
-puts "finish: setup misses $setup_misses, hold misses $hold_misses"
-set repaired [expr {$setup_misses + $hold_misses > 0}]
+set slew_misses [sta::max_slew_violation_count]
+set capacitance_misses [sta::max_capacitance_violation_count]
+puts "finish: setup misses $setup_misses, hold misses $hold_misses, slew misses $slew_misses, capacitance misses $capacitance_misses"
+set repaired [expr {$setup_misses + $hold_misses + $slew_misses + $capacitance_misses > 0}]
 if {$repaired} {
   remove_fillers
+  repair_design
   repair_timing -hold -hold_margin 3 -max_buffer_percent 5
   repair_timing -setup -setup_margin 0
   detailed_placement
