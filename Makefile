@@ -195,9 +195,10 @@ reset-sim:
 
 ci: function turnaround reset-sim check-floorplan early scan-sim
 
-# Small layout picture for the README, reduced from the placement stage's picture
-picture: $(BUILD)/place/placed.odb
-	convert $(BUILD)/place/placed.png -resize 480x -colors 32 runs/placed.png
+# Small layout picture of the routed block for the README
+picture: $(BUILD)/final/final.odb
+	ODB=$< IMAGE=$(BUILD)/final/routed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/picture.tcl
+	convert $(BUILD)/final/routed.png -resize 480x -colors 32 runs/routed.png
 
 clean:
 	rm -rf $(BUILD)
