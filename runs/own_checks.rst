@@ -262,6 +262,34 @@ shift, FF      115.8 ps     58        242.7 / 257.3 / 293.5 ps    50.8 ps    53.
 The SRAM clock pins spread over 42.1 ps at SS after routing, against 11.1 ps
 on placement estimates.
 
+Final database of the second pass
+---------------------------------
+
+The clock check now lifts the case analysis of ``scan_en`` after reading
+each mode's constraints. With ``scan_en`` held at 1, OpenSTA passes no
+rising edge through the clock gates, although the cells pass the clock, so
+the gated registers read as unclocked in the shift mode. The tree is the
+same in both modes, so the two modes now differ only in their periods. On
+the final database of the second pass (``make finish``, commit 9a78d15)::
+
+   PASS slew/func/slow: 12295 clock-network pins checked, worst 54.6 ps, 0 over 60.0 ps
+   PASS slew/func/fast: 12295 clock-network pins checked, worst 49.1 ps, 0 over 60.0 ps
+   PASS slew/shift/slow: 12295 clock-network pins checked, worst 54.6 ps, 0 over 60.0 ps
+   PASS slew/shift/fast: 12295 clock-network pins checked, worst 49.1 ps, 0 over 60.0 ps
+   PASS slvt: 18.9% of 83751 standard cells (fill, decap and tap cells left out), limit 32.0%
+   PASS outline: die 204.39 x 265.68 um, height over width 1.300 against 1.3
+
+=============  ===========  ==========================  =========  =========
+Corner         Worst slew   ``core_clk`` min/mean/max   Skew       SRAM lead
+=============  ===========  ==========================  =========  =========
+SS             54.6 ps      391.9 / 416.5 / 491.7 ps    99.9 ps    94.7 ps
+FF             49.1 ps      224.3 / 246.3 / 282.7 ps    58.5 ps    49.1 ps
+=============  ===========  ==========================  =========  =========
+
+The failing run of the shift mode before the change, on the same database::
+
+   FAIL latency/shift/slow/core_clk: 5361 of 9992 register clock pins receive no rising edge of core_clk
+
 Reset simulation
 ----------------
 

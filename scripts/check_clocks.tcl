@@ -56,6 +56,13 @@ read_db $odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc constraints/${design}_$mode.sdc
+
+# Lift the test enable's case analysis. OpenSTA passes no rising edge through an ICG whose
+# SE is held at 1, although the cell passes the clock, so the gated registers would read
+# as unclocked. The tree is the same one in every mode.
+if {[llength [get_ports -quiet scan_en]] > 0} {
+  unset_case_analysis [get_ports scan_en]
+}
 set report [open $report_file a]
 say ""
 say "Mode $mode"
