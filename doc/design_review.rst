@@ -76,16 +76,20 @@ Serious findings
        at the slow one, and a 25 fF SRAM clock pin alone breaks 60 ps.
      - The SDC limits clock-path slew to 60 ps, the tree is built to meet
        it at the slow corner, and each SRAM clock pin has its own driver.
-     - The clock-slew script on the tree and final databases, at every
-       corner and mode. Not run yet: it follows the clock tree stage.
+     - The clock-slew script (``make check-clocks``) on the tree and final
+       databases, at every corner and mode. The first routed block had 78
+       pins over 60 ps; the tree stage now repeats and splits slow tree
+       nets, and the second pass's tree read 49.9 ps at worst (the clock
+       tree records in ``runs/``).
    * - R8
      - An early SRAM clock made of buffer delay shrinks at the fast corner
        and misses the SRAMs' 50 ps input hold.
      - The SRAM branch leads by about 120 ps at the slow corner, and one
        delay cell per SRAM input is budgeted.
      - Hold into the SRAM pins at the fast corner with derates, after the
-       tree, and sign-off hold in ``func``. Not run yet: it follows the
-       clock tree stage.
+       tree, and sign-off hold in both modes. The branch leads by about
+       100 ps at the slow corner and 59 ps at the fast one, and sign-off
+       hold is met on the second routed block.
    * - R9
      - The cell area behind the outline was too small, so the core started
        at 61% utilization.
@@ -131,7 +135,9 @@ Minor findings
      - A fill beat written straight into a window SRAM makes the SRAM a port
        register, 120 ps early.
      - Every port is registered at the boundary.
-     - Sign-off port skew items.
+     - Sign-off port skew items. On the final block of the second pass one register
+       of 427 is over, the last flop of a scan chain (43.7 ps against
+       42.1 ps), which stays open in ``signoff/pending``.
    * - R15
      - Two refinements can move a vector of +2047 outside 12 bits.
      - Candidate vectors are clamped to the 12-bit range and to the window.

@@ -14,6 +14,9 @@ cts_first,clock tree,10.3,0,stopped,,,,"placed database of 70679b6; 4,606 shift 
 cts_reorder,clock tree,-8.3,-8.3,0.0,,,,"chains reordered by leaf; 1,930 hold buffers; scan_out[7] long wire"
 cts_third,clock tree,0.0,0,0.0,,,29783,"55c0645; SRAM lead 121.7 ps; 1,926 hold buffers; placement parasitics"
 grt_first,global route,0.0,0,0.0,0,,29810,"55c0645; 19.93% of resources; before repair -12.6 ps setup, -13.7 ps hold; 334 hold buffers"
-route_first,detailed route,24.5,0,-10.5,0,7,10988,"55c0645 flow, sign-off on extracted parasitics; 7 M4 markers at stacked SRAMs; IR 3.72%; port skew 51.7 ps"
+route_first,detailed route,24.5,0,-10.5,0,7,29810,"55c0645 flow, sign-off on extracted parasitics; 7 M4 markers at stacked SRAMs; IR 3.72%; port skew 51.7 ps"
 cts_second,clock tree,0.0,0,0.0,,,29790,"aab738e flow; clock slew repaired, worst 49.9 ps; skew 74.0 ps; SRAM lead 102.5 ps; 1,892 hold buffers"
 grt_second,global route,0.0,0,0.0,0,,29793,"20.17% of resources; hold -3.0 ps before repair, 30 hold buffers"
+grt_margin,global route,0.0,0,0.0,0,,29915,"1d2f773; 15 ps of hold margin, 1,706 hold buffers"
+route_second,detailed route,23.9,0,1.8,0,0,29915,"1d2f773; routed database before the post-route stage; port skew 49.0 ps; IR VDD 2.08%; 9 slew misses"
+final_second,sign-off,22.0,0,4.7,0,0,29917,"9a78d15; SIGNOFF OPEN, 26 passed; open: IR VDD 2.08%, port skew 43.7 ps on one register"

@@ -10,70 +10,93 @@ with twelve `fakeram7_64x256` SRAMs, a fill port from the reference cache, a
 job and result port to motion estimation and mode decision, and a register
 ring on its own 100 MHz clock.
 
-![Placed block](runs/placed.png)
+![Routed block](runs/routed.png)
 
 ## Targets and results
 
 Each figure names the commit and the run record in `runs/` that holds the
-report lines. Timing at placement uses ideal clocks and placement
-parasitics, and the SRAM paths rest on the SRAMs' typical-only view derated
-by 10%, so those figures are estimates.
+report lines. The SRAM paths and the power rest on the SRAMs' typical-only
+view (derated by 10% in timing), so those figures are estimates. Sign-off
+figures are from `signoff run` on extracted parasitics.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
 | Samples per cycle | 16 or 8, whichever is nearer 50,000 cells | 8 | e586388, `runs/sizing.rst` |
-| Cells at first synthesis | 50,000 planned, at most 150,000 | 113,033 at S = 16; 75,718 at S = 8 | 76d9f02 and e586388, `runs/synth_first.rst`, `runs/sizing.rst` |
-| Cycles per block, pass cap 4 | at most 5,000 at S = 8 | 4,786 | e1d3ee5, testbench workload run |
-| Step turnaround | at most 18 cycles | 16 (1 at a pass boundary) | ef09039, `make turnaround` |
-| Setup WNS at placement, SS (estimate) | -42 ps or better | 0.0 ps, TNS 0 (placement parasitics); -34.6 ps, TNS -34.6 ps (global-route parasitics) | 805d290 with the flow of 902e9af, `runs/place_s8_abc_area.rst`, `runs/place_s8_global_route.rst` |
-| Global route overflow after placement | none | 0, 18.8% of resources used | 902e9af, `runs/place_s8_global_route.rst` |
-| Compare and select slack (estimate) | at least 126 ps (15%) | 243.4 ps | as above |
-| Hold WNS at placement, FF, before repair | 0 after the clock tree | -6.1 ps | as above |
-| Starting utilization | 56% | 56.0% | as above |
-| Outline | 1.3:1, long side vertical | die 204.39 x 265.68 um, core 200.07 x 261.36 um | as above |
-| SLVT share | at most 32% of cells | 20.2% | as above |
+| Cells at first synthesis | 50,000 planned, at most 100,000 | 75,718 at S = 8 (113,033 at S = 16) | e586388, `runs/sizing.rst` |
+| Cycles per block, pass cap 4 | at most 5,000 at S = 8 | 4,786 | 637740d, testbench workload run |
+| Step turnaround | at most 18 cycles | 16 (1 at a pass boundary) | 637740d, `make turnaround` in CI |
+| Core clock, SS, `func` (estimate) | 842 ps | setup slack +22.0 ps | 9a78d15, `runs/route_second.rst` |
+| Hold, SS and FF, both modes (estimate) | 0 or better | hold slack +4.7 ps | 9a78d15, `runs/route_second.rst` |
+| Clock-path slew, every tree pin | at most 60 ps at every corner and mode | worst 54.6 ps at SS and 49.1 ps at FF, in both modes | 9a78d15, `make check-clocks`, `runs/own_checks.rst` |
+| Port skew | within 42.1 ps of the port registers' mean | 43.7 ps at SS on 1 of 427 registers (open) | 9a78d15, `runs/route_second.rst` |
+| Static IR drop (estimate) | at most 2% per rail, 3 mW per SRAM | VDD 2.08% (open), VSS 1.34% | 9a78d15, `runs/route_second.rst` |
+| DRC, LVS, routing | clean | no marker from the router, DRC or LVS | 9a78d15, `runs/route_second.rst` |
+| Compare and select slack (estimate) | at least 126 ps (15%) | 243.4 ps at placement | 805d290, `runs/place_s8_abc_area.rst` |
+| SLVT share | at most 32% of cells | 18.9% of 83,751 cells | 9a78d15, `make check-cells` |
+| Utilization at the floorplan | 56% | 55.9% | 1dc5443, `make floorplan` |
+| Outline | 1.3:1, long side vertical | die 204.39 x 265.68 um (ratio 1.300) | 9a78d15, `make check-cells` |
 
 The run table `runs/runs.csv` lists every run that decided something, with
-its stage, slack, overflow and area.
+its stage, slack, hold, overflow, DRC markers and area, and
+`runs/signoff.csv` holds the figures of the last whole sign-off run.
 
 ## Status
 
-Closed: the specification (Rusizi-BPR interface), the plan (Rusizi-BPR
-implementation plan), the review table (Rusizi-BPR design review), all three in `doc/`, the
-bit-exact reference model,
-the RTL of every unit at full size, the self-checking testbench with all ten
-runs passing, coverage and mutants in `signoff run --only
-lock,design,bench,coverage,mutants`, and placement on the designed
-floorplan within the slack target at the slow corner.
+The block is not signed off. The last whole run of `signoff run` gave
+SIGNOFF OPEN: every check passed but those listed in `signoff/pending`,
+each with its figure and cause. Two checks are open. The static drop on VDD is 2.08% against
+2%, at the east SRAM stack, which sits 26 um east of the last VDD bump
+column; a denser M8 and M9 grid needs a new pass from the power grid. The
+port skew of one register of 427, the last flop of a scan chain on a late
+gated leaf, is 43.7 ps against 42.1 ps, because the chain reorder picks the
+chain ends by location, not by clock latency. The clock-tree wire above the
+leaves runs on M5 and M6, while the leaf nets, each within 40 um, use M2
+and M3 (`runs/route_second.rst`).
 
-Open: the clock tree, routing, GDS and the full sign-off, so the design is
-not signed off. Each open check stands in `signoff/pending`. Two mutants
-survive, both reset values whose effect no port can show (the mutant record
-in `runs/`).
+RTL freeze is declared at commit 4e92443, the last change to `rtl/`. After
+the freeze an RTL change needs a reason from a report, a review or a failing
+test, keeps every register, is proved equivalent to the revision before it,
+and leaves the testbench's cycle trace unchanged, and each one is recorded
+in `runs/`. The outline joins the limits at the freeze.
 
 The block is flat, so flat timing across a hierarchy has nothing to judge.
+Two mutants survive, both reset values whose effect no port can show
+(`runs/mutants.rst`).
 
 ## Tools
 
 You need the installed sign-off command `signoff`, which judges every check
 of the project, and OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys
-with its built-in `read_slang`, Verilator, Icarus Verilog and Python 3. The
-flow uses the ASAP7 platform of the flow scripts and copies none of its
-files. ImageMagick's `convert` reduces the placement picture for this page.
+with its built-in `read_slang`, Verilator, Icarus Verilog 13, KLayout and
+Python 3. The flow uses the ASAP7 platform of the flow scripts and copies
+none of its files. ImageMagick's `convert` reduces the layout picture for
+this page.
 
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-checks of the function (lock, design, bench, mutants), the flow through
-global placement with its own floorplan and scan check, and `signoff run
---early` on the placed database.
+checks of the function (lock, design, bench, coverage, mutants), the step
+turnaround and the reset simulation, the flow through global placement with
+its own floorplan and scan check, `signoff run --early` on the placed
+database, and the scan shift simulation on it.
+
+`make signoff` builds the block from synthesis to GDS, runs every check of
+`signoff run`, and then the project's own checks of the layout. It fails if
+any of them fails. Its stages took about two and a half hours on eight threads, run one by one.
 
 | Command | What it does |
 |---|---|
 | `make ci` | The continuous integration run |
 | `make synth` | Synthesis through the flow scripts at the slow corner |
 | `make floorplan` | Scan swap, floorplan, pins and power grid |
-| `make place` | Placement, repair and timing at the slow corner |
+| `make place` | Placement, scan stitch, tie cells, repair and timing at the slow corner |
+| `make cts` | Clock trees, chain reorder by clock leaf, the SRAM clock branch, slew repair, and setup and hold repair with the tree |
+| `make grt` | Global route on M2 to M7 and repair on its parasitics |
+| `make route` | Fill and detailed route |
+| `make finish` | Timing on extracted parasitics, repair and reroute where a miss remains, and the final database, DEF and netlist |
+| `make gds` | The GDS, streamed with KLayout |
+| `make views` | Hand-off views in `build/rusizi_bpr/views`: GDS, LEF abstract, Liberty and SPEF for each corner (one session each), netlist and SDC |
+| `make signoff` | The whole sign-off and the own checks, on a build from scratch |
 | `make turnaround` | The step turnaround on the RTL, failing above 18 cycles |
 | `make scan-sim` | A scan shift through all nine chains on the netlist of `ODB` (by default the placed database) |
 | `make reset-sim` | A four-state simulation (Icarus) of the RTL through both resets, failing where a control output is unknown, or high while its domain is in reset |
@@ -81,7 +104,7 @@ global placement with its own floorplan and scan check, and `signoff run
 | `make check-cells` | SLVT share (at most 32%), utilization, core area and outline (1.3:1 within 1%) of the final database or `ODB` |
 | `make picture` | The small layout picture in `runs/` |
 | `python3 model/make_cases.py` | Writes the test cases in `tests/cases` from the reference model |
-| `signoff run signoff/rusizi_bpr.toml` | Every sign-off check |
+| `signoff run signoff/rusizi_bpr.toml` | Every sign-off check; `-D build=DIR` judges another build |
 
 Point `build/` at a scratch folder if you want the build outside the
 checkout. Every result can be rebuilt from the committed files.
