@@ -57,7 +57,8 @@ RTL freeze is declared at commit 4e92443, the last change to `rtl/`. After
 the freeze an RTL change needs a reason from a report, a review or a failing
 test, keeps every register, is proved equivalent to the revision before it,
 and leaves the testbench's cycle trace unchanged, and each one is recorded
-in `runs/`. The outline joins the limits at the freeze.
+in `runs/`. The outline, a die of 204.39 x 265.68 um, is fixed from the
+freeze on.
 
 The block is flat, so flat timing across a hierarchy has nothing to judge.
 Two mutants survive, both reset values whose effect no port can show
