@@ -63,3 +63,8 @@ load_ff = 5.0
 figure = "block_cycles_share"
 value = "bench_block_cycles / (2600 + 300 * (16 - bench_samples_per_cycle))"
 max = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+min = 54302.0
+max = 54302.7
