@@ -1471,6 +1471,41 @@ module bpr_tb;
     finish_run("after single-cycle transfers");
   endtask
 
+  // cycle trace on +trace
+  // Print a TRACE line for each completed transfer, since the bench writes no
+  // files. Cycles count in the port's own clock from the first edge that
+  // samples its reset released (cycle 0), and later resets do not restart them.
+  bit trace_on;
+  longint trace_core_cycle = -1;
+  longint trace_ring_cycle = -1;
+  logic trace_transfer_edge = 1'b0;
+
+  initial trace_on = $test$plusargs("trace");
+
+  always @(posedge core_clk) begin
+    if (trace_on && (trace_core_cycle >= 0 || core_rst_n === 1'b1)) begin
+      trace_core_cycle++;
+      if (trace_transfer_edge && fill_tvalid && fill_tready) begin
+        $display("TRACE core %0d fill %0d %0d %h", trace_core_cycle, fill_tuser, fill_tlast, fill_tdata);
+      end
+      if (trace_transfer_edge && job_valid && job_ready) begin
+        $display("TRACE core %0d job %h", trace_core_cycle, job_data);
+      end
+      if (trace_transfer_edge && result_valid && result_ready) begin
+        $display("TRACE core %0d result %h", trace_core_cycle, result_data);
+      end
+    end
+    trace_transfer_edge = pixel_phase;
+  end
+
+  always @(posedge ring_clk) begin
+    if (trace_on && (trace_ring_cycle >= 0 || ring_rst_n === 1'b1)) begin
+      trace_ring_cycle++;
+      if (ring_in_valid && ring_in_ready) $display("TRACE ring %0d ring_in %h", trace_ring_cycle, ring_in_data);
+      if (ring_out_valid && ring_out_ready) $display("TRACE ring %0d ring_out %h", trace_ring_cycle, ring_out_data);
+    end
+  end
+
   // main sequence
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
