@@ -16,7 +16,7 @@ OPENROAD ?= openroad
 SIGNOFF ?= signoff
 PYTHON_EXE ?= python3
 
-.PHONY: all synth synth-modules floorplan place cts grt route finish gds views signoff check-floorplan check-clocks check-cells early function turnaround scan-sim reset-sim ci picture clean FORCE
+.PHONY: all synth synth-modules floorplan sources place cts grt route finish gds views signoff check-floorplan check-clocks check-cells early function turnaround scan-sim reset-sim trace-digests trace-check ci picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -67,7 +67,7 @@ COMMON_TCL := flow/setup.tcl $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS := $(BUILD)/synth/1_synth.v $(COMMON_TCL) flow/scan_swap.tcl flow/floorplan.tcl flow/pins.tcl
 PDN_INPUTS := $(BUILD)/floorplan/inputs.key $(COMMON_TCL) flow/pdn.tcl
 PLACE_INPUTS := $(BUILD)/pdn/inputs.key $(COMMON_TCL) flow/place.tcl flow/scan_stitch.tcl
-CTS_INPUTS := $(BUILD)/place/inputs.key $(COMMON_TCL) flow/cts.tcl flow/scan_reorder.tcl
+CTS_INPUTS := $(BUILD)/place/inputs.key $(COMMON_TCL) flow/cts.tcl flow/scan_reorder.tcl flow/port_registers.tcl
 GRT_INPUTS := $(BUILD)/cts/inputs.key $(COMMON_TCL) flow/grt.tcl
 ROUTE_INPUTS := $(BUILD)/grt/inputs.key $(COMMON_TCL) flow/route.tcl
 FINISH_INPUTS := $(BUILD)/route/inputs.key $(COMMON_TCL) flow/finish.tcl
@@ -85,6 +85,10 @@ $(BUILD)/pdn/inputs.key: $(BUILD)/floorplan/floorplan.odb FORCE
 
 $(BUILD)/pdn/pdn.odb: $(BUILD)/pdn/inputs.key
 	$(call run_stage,flow/pdn.tcl,pdn)
+
+# Supply feed points at the bumps, from the power grid
+sources: $(BUILD)/pdn/pdn.odb
+	DATABASE=$< OUTPUT=signoff/$(DESIGN).sources.toml $(OPENROAD) -no_init -exit scripts/power_sources.tcl
 
 place: $(BUILD)/place/placed.odb
 
@@ -193,7 +197,14 @@ scan-sim:
 reset-sim:
 	sh scripts/reset_sim.sh
 
-ci: function turnaround reset-sim check-floorplan early scan-sim
+# Cycle trace digests of the testbench runs: write them, or check the RTL against them
+trace-digests:
+	python3 scripts/trace_digest.py
+
+trace-check:
+	python3 scripts/trace_digest.py --check
+
+ci: function trace-check turnaround reset-sim check-floorplan early scan-sim
 
 # Small layout picture of the routed block for the README
 picture: $(BUILD)/final/final.odb

@@ -43,6 +43,7 @@ set core_clk [$block findNet core_clk]
 foreach inst $srams {
   [$inst findITerm clk] connect $core_clk
 }
+estimate_parasitics -placement
 
 # Give each SRAM clock pin a driver of its own beside the pin, fed from a buffer at the
 # middle of its stack, a repeater at the stack's foot and a trunk buffer above the port.

@@ -41,13 +41,7 @@ if {$repaired} {
   repair_timing -hold -hold_margin 3 -max_buffer_percent 5
   repair_timing -setup -setup_margin 0
   detailed_placement
-  set fillers {}
-  foreach vt $vt_flavours {
-    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-      lappend fillers ${cell}_ASAP7_75t_[string map {VT ""} $vt]
-    }
-  }
-  filler_placement $fillers
+  filler_placement $filler_cells
   global_connect
   check_placement -verbose
   foreach net [$block getNets] {

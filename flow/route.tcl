@@ -9,13 +9,7 @@ source $platform/setRC.tcl
 file mkdir $build/route $build/reports
 
 # Fill the rows ahead of routing, so that the router sees the decaps' shapes, and tie their supplies
-set fillers {}
-foreach vt $vt_flavours {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fillers ${cell}_ASAP7_75t_[string map {VT ""} $vt]
-  }
-}
-filler_placement $fillers
+filler_placement $filler_cells
 global_connect
 check_placement -verbose
 

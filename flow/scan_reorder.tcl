@@ -4,8 +4,35 @@
 # buffer and shift paths need few hold buffers. Leaves keep the order in which the placement
 # stitch first reaches them, and flops keep that order within a leaf, so every chain still
 # follows its strip of the core and the winner registers stay in location order.
+# A chain's first and last flops are port registers in the functional mode (scan_in and
+# scan_out carry port budgets), so they come from leaves near the port registers' mean
+# clock arrival.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+source flow/port_registers.tcl
+
+# Measure the clock arrival at every scan flop on estimated wires, before any restitch
+# leaves the estimate stale
+estimate_parasitics -placement
+set arrivals [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst findITerm CLK] ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]} {
+    dict set arrivals [$inst getName] [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  }
+}
+proc leaf_arrival {flops} {
+  global arrivals
+  set sum 0.0
+  foreach flop $flops {
+    set sum [expr {$sum + [dict get $arrivals [$flop getName]]}]
+  }
+  expr {$sum / [llength $flops]}
+}
+set port_arrival [dict create \
+  core [leaf_arrival [concat [port_registers fill] [port_registers job_result]]] \
+  ring [leaf_arrival [port_registers ring]]]
+puts [format "scan_reorder: port registers' mean clock arrival %.1f ps on core_clk, %.1f ps on ring_clk" \
+  [dict get $port_arrival core] [dict get $port_arrival ring]]
 
 # Find the scan input reached from a net, through buffers only
 proc next_scan_input {net visited_var} {
@@ -37,12 +64,40 @@ proc driver_input {pin} {
   string cat [get_full_name [get_cells -of_objects $driver]] /A
 }
 
-proc leaf_order {flops} {
+# Pick a chain end among leaves: the one nearest its end of the chain whose arrival lies
+# within 8 ps of the port registers' mean, else the nearest in arrival
+proc pick_end {names offsets} {
+  foreach name $names offset $offsets {
+    if {$offset <= 8.0} {
+      return $name
+    }
+  }
+  lindex $names [lsearch -exact -real $offsets [tcl::mathfunc::min {*}$offsets]]
+}
+
+proc leaf_order {flops target label} {
   set leaves [dict create]
   foreach flop $flops {
     dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
   }
-  concat {*}[dict values $leaves]
+  set names [dict keys $leaves]
+  if {[llength $names] == 1} {
+    return $flops
+  }
+  set offsets [dict create]
+  foreach name $names {
+    dict set offsets $name [expr {abs([leaf_arrival [dict get $leaves $name]] - $target)}]
+  }
+
+  # Take the tail from the chain's end, then the head from its start
+  set reversed [lreverse $names]
+  set tail [pick_end $reversed [lmap name $reversed {dict get $offsets $name}]]
+  set rest [lsearch -all -inline -not -exact $names $tail]
+  set head [pick_end $rest [lmap name $rest {dict get $offsets $name}]]
+  set middle [lsearch -all -inline -not -exact $rest $head]
+  puts [format "scan_reorder: %s head leaf %s at %.1f ps, tail leaf %s at %.1f ps from the port mean" \
+    $label $head [dict get $offsets $head] $tail [dict get $offsets $tail]]
+  concat [dict get $leaves $head] {*}[lmap name $middle {dict get $leaves $name}] [dict get $leaves $tail]
 }
 
 for {set index 0} {$index < 9} {incr index} {
@@ -72,7 +127,7 @@ for {set index 0} {$index < 9} {incr index} {
   }
 
   # Keep a synchronizer's first stage off the chain's end
-  set order [leaf_order $flops]
+  set order [leaf_order $flops [dict get $port_arrival [expr {$index == 8 ? "ring" : "core"}]] "chain $index"]
   if {[string match *_sync.stage* [[lindex $order end] getName]]} {
     set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
   }
@@ -89,7 +144,9 @@ for {set index 0} {$index < 9} {incr index} {
   $out_buffer disconnect
   $out_buffer connect $previous
 
-  # Repeat the scan output's long wire to its port buffer, every 60 um
+  # Repeat the scan output's long wire to its port buffer, every 60 um, on an estimate
+  # that knows the new stitch
+  estimate_parasitics -placement
   lassign [[lindex $order end] getLocation] from_x from_y
   lassign [[$out_buffer getInst] getLocation] to_x to_y
   set length [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / double($dbu)}]

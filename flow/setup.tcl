@@ -27,3 +27,11 @@ foreach {corner tag} {slow SS fast FF} {
 
 # Cells kept out of mapping and repair, applied once a design is loaded
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+
+# Filler and decap cells of every flavour, for the route and finish stages
+set filler_cells {}
+foreach vt $vt_flavours {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend filler_cells ${cell}_ASAP7_75t_[string map {VT ""} $vt]
+  }
+}

@@ -1,9 +1,9 @@
 # Supply feed points at the bumps
 
-# The encoder die's bumps sit on a 50 um grid for each rail, in rows 50 um apart, with the
-# two rails 25 um apart along a row. Each bump is a 16 um pad centred on an M9 strap of its
-# net, so its current enters every strap of that net under the pad, modelled as points
-# 2 um apart along each strap.
+# The encoder die's bumps sit on a 50 um grid for each rail, in rows 50 um apart from
+# y = 25 um. Along a row the VDD bumps start at x = 9.16 um and the VSS bumps at 32.16 um
+# from the block's origin. Each bump is a 16 um pad on an M9 strap of its net, so its current
+# enters every strap of that net under the pad, modelled as points 2 um apart along each strap.
 if {![info exists ::env(DATABASE)] || ![info exists ::env(OUTPUT)]} {
   error "power_sources: set DATABASE and OUTPUT"
 }
@@ -20,6 +20,7 @@ set width [expr {[$die xMax] / double($dbu)}]
 set height [expr {[$die yMax] / double($dbu)}]
 set pitch 50.0
 set pad 16.0
+set first_row 25.0
 
 # Collect the M9 straps of a net
 proc straps {net_name} {
@@ -38,28 +39,33 @@ proc straps {net_name} {
 }
 
 set lines [list "# Supply feed points at the bumps, written by scripts/power_sources.tcl from the power grid" "\[power\]"]
-foreach {net offset} {VDD 0.0 VSS 25.0} {
+foreach {net first} {VDD 9.16 VSS 32.16} {
   set points {}
   set boxes [straps $net]
   if {[llength $boxes] == 0} {
     error "power_sources: $net has no M9 straps"
   }
   set bumps 0
-  set columns [lsort -real -unique [lmap box $boxes {expr {([lindex $box 0] + [lindex $box 2]) / 2.0}}]]
-  set first [expr {[lindex $columns 0] + $offset}]
-  for {set y 25.0} {$y < $height - $pad / 2} {set y [expr {$y + $pitch}]} {
+  for {set y $first_row} {$y < $height - $pad / 2} {set y [expr {$y + $pitch}]} {
     for {set x $first} {$x < $width - $pad / 2} {set x [expr {$x + $pitch}]} {
+      set landed 0
       foreach box $boxes {
         lassign $box x0 y0 x1 y1
         set strap_x [expr {($x0 + $x1) / 2.0}]
         if {abs($strap_x - $x) > $pad / 2} {
           continue
         }
+        if {abs($strap_x - $x) < 0.01} {
+          set landed 1
+        }
         for {set along [expr {$y - $pad / 2}]} {$along <= $y + $pad / 2} {set along [expr {$along + 2.0}]} {
           if {$along >= $y0 && $along <= $y1} {
             lappend points [format {["M9", %.3f, %.3f]} $strap_x $along]
           }
         }
+      }
+      if {!$landed} {
+        error [format "power_sources: the %s bump at (%.2f, %.2f) is not centred on an M9 strap of its net" $net $x $y]
       }
       incr bumps
     }
