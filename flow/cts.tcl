@@ -36,14 +36,12 @@ clock_tree_synthesis -root_buf $clock_buffer \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 40 \
   -balance_levels -apply_ndr none -repair_clock_nets
 set_propagated_clock [all_clocks]
-source flow/scan_reorder.tcl
 
 # Hang the SRAMs back on the clock port
 set core_clk [$block findNet core_clk]
 foreach inst $srams {
   [$inst findITerm clk] connect $core_clk
 }
-estimate_parasitics -placement
 
 # Give each SRAM clock pin a driver of its own beside the pin, fed from a buffer at the
 # middle of its stack, a repeater at the stack's foot and a trunk buffer above the port.
@@ -56,6 +54,11 @@ proc pin_centre {inst} {
   global dbu
   set box [[$inst findITerm clk] getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+proc driver_input {pin} {
+  set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+  string cat [get_full_name [get_cells -of_objects $driver]] /A
 }
 
 proc net_of {pin} {
@@ -191,6 +194,11 @@ while 1 {
   global_connect
   estimate_parasitics -placement
 }
+
+# Reorder the scan chains on the finished tree
+source flow/scan_reorder.tcl
+detailed_placement
+global_connect
 write_db $build/cts/tree.odb
 
 # Time with the built tree: source the constraints again so that port budgets follow it

@@ -59,17 +59,35 @@ proc next_scan_input {net visited_var} {
   return ""
 }
 
-proc driver_input {pin} {
-  set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
-  string cat [get_full_name [get_cells -of_objects $driver]] /A
+# Tell whether a clock gate drives a leaf, through buffers
+proc behind_gate {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
 }
 
 # Pick a chain end among leaves: the one nearest its end of the chain whose arrival lies
-# within 8 ps of the port registers' mean, else the nearest in arrival
-proc pick_end {names offsets} {
-  foreach name $names offset $offsets {
-    if {$offset <= 8.0} {
-      return $name
+# within 8 ps of the port registers' mean, ungated leaves first, else the nearest in
+# arrival. Gated branches moved by up to 45 ps between the tree and the routed block.
+proc pick_end {names offsets gated} {
+  foreach allow_gated {0 1} {
+    foreach name $names offset $offsets gate $gated {
+      if {$offset <= 8.0 && (!$gate || $allow_gated)} {
+        return $name
+      }
     }
   }
   lindex $names [lsearch -exact -real $offsets [tcl::mathfunc::min {*}$offsets]]
@@ -85,18 +103,22 @@ proc leaf_order {flops target label} {
     return $flops
   }
   set offsets [dict create]
+  set gated [dict create]
   foreach name $names {
-    dict set offsets $name [expr {abs([leaf_arrival [dict get $leaves $name]] - $target)}]
+    set flops_on_leaf [dict get $leaves $name]
+    dict set offsets $name [expr {abs([leaf_arrival $flops_on_leaf] - $target)}]
+    dict set gated $name [behind_gate [[[lindex $flops_on_leaf 0] findITerm CLK] getNet]]
   }
 
   # Take the tail from the chain's end, then the head from its start
   set reversed [lreverse $names]
-  set tail [pick_end $reversed [lmap name $reversed {dict get $offsets $name}]]
+  set tail [pick_end $reversed [lmap name $reversed {dict get $offsets $name}] [lmap name $reversed {dict get $gated $name}]]
   set rest [lsearch -all -inline -not -exact $names $tail]
-  set head [pick_end $rest [lmap name $rest {dict get $offsets $name}]]
+  set head [pick_end $rest [lmap name $rest {dict get $offsets $name}] [lmap name $rest {dict get $gated $name}]]
   set middle [lsearch -all -inline -not -exact $rest $head]
-  puts [format "scan_reorder: %s head leaf %s at %.1f ps, tail leaf %s at %.1f ps from the port mean" \
-    $label $head [dict get $offsets $head] $tail [dict get $offsets $tail]]
+  puts [format "scan_reorder: %s head leaf %s at %.1f ps%s, tail leaf %s at %.1f ps%s from the port mean" \
+    $label $head [dict get $offsets $head] [expr {[dict get $gated $head] ? " (gated)" : ""}] \
+    $tail [dict get $offsets $tail] [expr {[dict get $gated $tail] ? " (gated)" : ""}]]
   concat [dict get $leaves $head] {*}[lmap name $middle {dict get $leaves $name}] [dict get $leaves $tail]
 }
 

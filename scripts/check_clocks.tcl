@@ -188,6 +188,39 @@ proc summary {values} {
   list [tcl::mathfunc::min {*}$values] [expr {$sum / [llength $values]}] [tcl::mathfunc::max {*}$values]
 }
 
+# Name the last clock gate ahead of a pin, or "none", through buffers and inverters
+proc gate_of {pin} {
+  global gate_of_net
+  set net [get_nets -of_objects $pin]
+  set name [get_full_name $net]
+  if {[info exists gate_of_net($name)]} {
+    return $gate_of_net($name)
+  }
+  set gate none
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] == 1} {
+    set inst [get_cells -of_objects $driver]
+    set lib_cell [get_lib_cells -of_objects $inst]
+    if {[string match ICG* [get_property $inst ref_name]]} {
+      set gate [get_full_name $inst]
+    } elseif {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+      set gate [gate_of [get_pins -of_objects $inst -filter "direction == input"]]
+    }
+  }
+  set gate_of_net($name) $gate
+}
+
+# Find the port registers of each interface
+source flow/port_registers.tcl
+set interface_pins {}
+dict for {interface patterns} $port_interfaces {
+  set pins {}
+  foreach inst [port_registers $interface] {
+    lappend pins [get_pins [$inst getName]/CLK]
+  }
+  dict set interface_pins $interface $pins
+}
+
 # Collect the clock network of every clock
 set macro_masters {}
 set sram_insts {}
@@ -293,6 +326,64 @@ foreach scene_name {slow fast} {
     say [format "  %-10s %9d %9.1f %9.1f %9.1f %9.1f" $clock_name [llength $times] $least $mean $most [expr {$most - $least}]]
     check latency/$mode/$scene_name/$clock_name [expr {$missing == 0}] \
       "$missing of [llength $pins] register clock pins receive no rising edge of $clock_name"
+  }
+
+  # Split each clock's registers by the clock gate ahead of them
+  say [format "  %-10s %-44s %9s %9s %9s %9s" Clock "Clock gate" Registers "Min (ps)" "Mean (ps)" "Max (ps)"]
+  dict for {clock_name pins} $registers {
+    set groups [dict create]
+    foreach pin $pins {
+      set time [latency $pin $clock_name $scene_name]
+      if {$time ne ""} {
+        dict lappend groups [gate_of $pin] $time
+      }
+    }
+    set rows {}
+    dict for {gate times} $groups {
+      lappend rows [list $gate {*}[summary $times] [llength $times]]
+    }
+    set free [lsearch -inline -index 0 $rows none]
+    set gated [lsort -real -decreasing -index 3 [lsearch -all -inline -not -index 0 $rows none]]
+    foreach row [concat [list $free] [lrange $gated 0 4] [lrange $gated end-2 end]] {
+      if {[llength $row]} {
+        lassign $row gate least mean most count
+        say [format "  %-10s %-44s %9d %9.1f %9.1f %9.1f" $clock_name [expr {$gate eq "none" ? "(no gate)" : $gate}] $count $least $mean $most]
+      }
+    }
+    say "  $clock_name: [llength $gated] clock gates; the five latest and three earliest by their registers' mean are listed"
+  }
+
+  # Report the port registers by interface against their clock's mean over all port registers
+  set port_times {}
+  dict for {interface pins} $interface_pins {
+    foreach pin $pins {
+      foreach clock_name [dict keys $registers] {
+        set time [latency $pin $clock_name $scene_name]
+        if {$time ne ""} {
+          dict lappend port_times $clock_name [list $interface [get_full_name $pin] $time]
+        }
+      }
+    }
+  }
+  say [format "  %-10s %-11s %9s %9s %9s %12s  %s" Clock Interface Registers "Min (ps)" "Max (ps)" "Offset (ps)" "Furthest register"]
+  dict for {clock_name entries} $port_times {
+    set port_mean [lindex [summary [lmap entry $entries {lindex $entry 2}]] 1]
+    foreach interface [dict keys $port_interfaces] {
+      set selected [lsearch -all -inline -index 0 $entries $interface]
+      if {![llength $selected]} {
+        continue
+      }
+      set times [lmap entry $selected {lindex $entry 2}]
+      set furthest [lindex $selected 0]
+      foreach entry $selected {
+        if {abs([lindex $entry 2] - $port_mean) > abs([lindex $furthest 2] - $port_mean)} {
+          set furthest $entry
+        }
+      }
+      say [format "  %-10s %-11s %9d %9.1f %9.1f %+12.1f  %s" $clock_name $interface [llength $times] \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [expr {[lindex $furthest 2] - $port_mean}] [lindex $furthest 1]]
+    }
+    say [format "  %s: %d port registers, mean %.1f ps" $clock_name [llength $entries] $port_mean]
   }
 
   # Compare the SRAM branch with the core_clk registers
