@@ -3,14 +3,14 @@ Rusizi-BPR implementation plan
 
 Rusizi-BPR is built flat, as the single level ``rusizi_bpr``, in ASAP7 at
 1.188 GHz (842 ps). It holds twelve ``fakeram7_64x256`` macros and about
-50,000 cells at the planned size. The ECO revision is a second sign-off
-configuration, ``rusizi_bpr_eco``, on the frozen database. The ports, the
-registers and the arithmetic of every result are specified in *Rusizi-BPR
-interface*, and this plan does not restate them.
+77,000 cells at S = 8 (section "Size"). The ECO revision is a second
+sign-off configuration, ``rusizi_bpr_eco``, on the frozen database. The
+ports, the registers and the arithmetic of every result are specified in
+*Rusizi-BPR interface*, and this plan does not restate them.
 
 Figures that rest on the SRAM's typical-only Liberty view are marked as
-estimates. No figure here is measured yet, and the runs record in ``runs/``
-gives each measurement once the flow reaches it.
+estimates. A measured figure names the record in ``runs/`` that holds it,
+with its commit.
 
 Units
 -----
@@ -138,14 +138,47 @@ cycle, so the next block's fill completes behind the running job.
 the filters and the SATD, and you change the design's size only there. It is
 16 as planned, and 8 is the only other value that divides a row. At 8 each
 row takes two beats, and the sequencer reads the same SRAM word on both. The
-first synthesis decides S, which stays 16 unless 8 comes nearer the planned
-50,000 cells. The limits' cell ceiling of 100,000 is twice the plan because
-synthesis settings alone move the count by half.
+first synthesis decided S, which was to stay 16 unless 8 came nearer the
+50,000 cells first planned. The limits' cell ceiling of 100,000 is twice
+that first plan because synthesis settings alone move the count by half.
 
 The first synthesis gave 115,804 cells at S = 16 and 75,718 at S = 8 from
 the same RTL, so the package sets S = 8 (the sizing record in ``runs/``).
 The testbench's workload run then gives 4,786 cycles per block against
 5,000.
+
+Size
+----
+
+At S = 8 the block synthesizes to 77,270 cells with the twelve macros,
+10,123 flops and 13 clock gates, and its standard cells take 9,660 um2 of
+Liberty area before the scan swap. This is the flat netlist of the flow's
+synthesis at commit a0fe8bc, whose RTL is that of the freeze (the record of
+the synthesis by module in ``runs/``). The plan therefore counts on about
+77,000 cells, in place of the 50,000 estimated before any synthesis, and
+the ceiling stays at 100,000.
+
+A hierarchical synthesis of the same commit shows where the cells go. There
+ABC maps each unit on its own, and the count is 95,025 cells, 23% more than
+the flat netlist. You use its counts as shares of the block and the flat
+count as the block's size.
+
+================================== ======= ====== =========== ======
+Unit                               Cells   Flops  Area (um2)  Share
+================================== ======= ====== =========== ======
+``bpr_interp``                     54,395  4,454  6,212.6     57.3%
+``bpr_satd``                       25,900  2,915  3,251.3     27.3%
+``bpr_residual``                   6,909   1,011  872.2       7.3%
+``bpr_fill``                       2,427   854    361.0       2.6%
+``bpr_seq``                        2,275   485    301.1       2.4%
+``bpr_cost``                       1,951   270    244.1       2.1%
+``bpr_ring`` and its synchronizers 881     174    115.7       0.9%
+SRAM wrappers, logic only          252     0      28.7        0.3%
+Top level, reset synchronizers     23      4      2.5         0.0%
+Standard cells, hierarchical       95,013  10,167 11,389.4    100%
+================================== ======= ====== =========== ======
+
+The filters and the SATD, whose width is S, hold 84.5% of the cells.
 
 Clocks, resets and modes
 ------------------------

@@ -1,6 +1,6 @@
 run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 synth_first,synthesis,,,,,,14564,"113,033 cells at S = 16, 10,100 flops; Liberty area of standard cells"
-synth_modules,synthesis,,,,,,15390,"120,061 cells at S = 16 by module (861f0af), hierarchical"
+synth_modules_s16,synthesis,,,,,,15390,"120,061 cells at S = 16 by module (861f0af), hierarchical"
 synth_rebalanced,synthesis,,,,,,15537,"119,314 cells at S = 16, 11,604 flops (e586388)"
 sizing,synthesis,,,,,,,"S = 8 chosen: 75,718 cells against 115,804 at S = 16 (e586388)"
 place_s16,placement,-1034.5,-1903908,-16.5,,,37691,"S = 16 (e586388), ideal clocks, placement parasitics; global route stopped"
@@ -20,3 +20,4 @@ grt_second,global route,0.0,0,0.0,0,,29793,"20.17% of resources; hold -3.0 ps be
 grt_margin,global route,0.0,0,0.0,0,,29915,"1d2f773; 15 ps of hold margin, 1,706 hold buffers"
 route_second,detailed route,23.9,0,1.8,0,0,29915,"1d2f773; routed database before the post-route stage; port skew 49.0 ps; IR VDD 2.08%; 9 slew misses"
 final_second,sign-off,22.0,0,4.7,0,0,29917,"9a78d15; SIGNOFF OPEN, 26 passed; open: IR VDD 2.08%, port skew 43.7 ps on one register"
+synth_modules_s8,synthesis,,,,,,9660,"77,270 cells flat at S = 8 (a0fe8bc); 95,025 by module, hierarchical (runs/synth_modules.rst)"
