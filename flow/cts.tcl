@@ -204,6 +204,7 @@ write_db $build/cts/tree.odb
 # Time with the built tree: source the constraints again so that port budgets follow it
 set ::clock_tree_built 1
 read_sdc constraints/${design}_func.sdc
+keep_compare_margin
 estimate_parasitics -placement
 report_clock_skew -setup -corner slow > $build/reports/cts_skew.rpt
 report_clock_skew -hold -corner fast >> $build/reports/cts_skew.rpt

@@ -5,6 +5,7 @@ read_db $build/route/routed.odb
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 read_sdc constraints/${design}_func.sdc
+keep_compare_margin
 source $platform/setRC.tcl
 file mkdir $build/final $build/reports
 set_routing_layers -signal M2-M7 -clock M5-M6

@@ -5,6 +5,7 @@ read_db $build/cts/cts.odb
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 read_sdc constraints/${design}_func.sdc
+keep_compare_margin
 source $platform/setRC.tcl
 file mkdir $build/grt $build/reports
 

@@ -35,3 +35,15 @@ foreach vt $vt_flavours {
     lappend filler_cells ${cell}_ASAP7_75t_[string map {VT ""} $vt]
   }
 }
+
+# Hold the specification's 15% of the period (126 ps) of setup slack on the compare and
+# select, where the ECO's tie-break goes: the flow times the winner register and its clock
+# gate with 126 ps more than the SDC's 25 ps of setup uncertainty. Called after each
+# read_sdc of a repair stage.
+proc keep_compare_margin {} {
+  set pins [get_pins -of_objects [get_cells {u_cost.u_winner_gate.u_icg u_cost.best_*}] -filter "name == CLK"]
+  if {[llength $pins] < 2} {
+    error "keep_compare_margin: the winner register and its clock gate are not found"
+  }
+  set_clock_uncertainty -setup 151 $pins
+}
