@@ -2,6 +2,8 @@
 
 DESIGN := rusizi_bpr
 BUILD := build/$(DESIGN)
+ECO_BUILD := build/$(DESIGN)_eco
+ECO_SRC := $(ECO_BUILD)/src
 THREADS := 8
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -16,7 +18,7 @@ OPENROAD ?= openroad
 SIGNOFF ?= signoff
 PYTHON_EXE ?= python3
 
-.PHONY: all synth synth-modules floorplan sources place cts grt route finish gds views signoff check-floorplan check-clocks check-cells early function turnaround scan-sim reset-sim trace-digests trace-check ci picture clean FORCE
+.PHONY: all synth synth-modules floorplan sources place cts grt route finish gds views signoff check-floorplan check-clocks check-cells eco-ready early function turnaround scan-sim reset-sim trace-digests trace-check eco eco-src eco-bench base-views eco-views eco-cases eco-synth ci picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -138,26 +140,42 @@ CELL_GDS := $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(su
 
 gds: $(BUILD)/final/final.gds
 
-$(BUILD)/final/final.gds: $(BUILD)/final/final.odb
+# Stream a final database of the build folder given
+define stream
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $(BUILD)/final/klayout.lyt --lef-files $(LEFS) --reference-dir $(BUILD)/final
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/final/final.def \
-	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/final/klayout.lyt \
-	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/gds.log
+	  --output $(1)/final/klayout.lyt --lef-files $(LEFS) --reference-dir $(1)/final
+	mkdir -p $(1)/logs
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(1)/final/final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(1)/final/final.gds -rd tech_file=$(1)/final/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(1)/logs/gds.log
+endef
 
-# Hand-off views: GDS, abstract, timing model and parasitics for each corner, netlist, SDC
-views: $(BUILD)/final/final.gds
-	for corner in slow fast; do \
-	  CORNER=$$corner $(STAGE_ENV) $(OPENROAD) -no_init -exit flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_$$corner.log || exit 1; \
+$(BUILD)/final/final.gds: $(BUILD)/final/final.odb
+	$(call stream,$(BUILD))
+
+# Hand-off views of a build folder: GDS, abstract, timing model and parasitics for each
+# corner, each corner in a session of its own, netlist and the SDC of each mode
+define views_of
+	for corner in slow typical fast; do \
+	  CORNER=$$corner THREADS=$(THREADS) BUILD=$(1) $(OPENROAD) -no_init -exit flow/views.tcl 2>&1 | tee $(1)/logs/views_$$corner.log || exit 1; \
 	done
-	cp $(BUILD)/final/final.gds $(BUILD)/views/$(DESIGN).gds
-	cp $(BUILD)/final/final.v $(BUILD)/views/$(DESIGN).v
-	cp constraints/$(DESIGN)_*.sdc $(BUILD)/views/
-	ls -l $(BUILD)/views
+	cp $(1)/final/final.gds $(1)/views/$(DESIGN).gds
+	cp $(1)/final/final.v $(1)/views/$(DESIGN).v
+	cp constraints/$(DESIGN)_*.sdc $(1)/views/
+	ls -l $(1)/views
+endef
+
+views: base-views eco-views
+
+base-views: $(BUILD)/final/final.gds
+	$(call views_of,$(BUILD))
+
+eco-views: $(ECO_BUILD)/final/final.gds
+	$(call views_of,$(ECO_BUILD))
 
 # Sign-off of the routed block: the command's checks, then the own checks of the layout.
 # Every check runs, and the target fails if any of them does.
-OWN_CHECKS := check-clocks check-cells scan-sim reset-sim turnaround
+OWN_CHECKS := check-clocks check-cells scan-sim reset-sim turnaround eco-ready
 
 signoff: $(BUILD)/final/final.gds
 	@status=0; \
@@ -166,6 +184,45 @@ signoff: $(BUILD)/final/final.gds
 	  $(MAKE) --no-print-directory $$check ODB=$(BUILD)/final/final.odb || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# ECO revision: the patched RTL is synthesized and its changed cones are rebuilt in the
+# base's final database
+ECO_ENV := THREADS=$(THREADS) BUILD=$(ECO_BUILD) BASE=$(BUILD) QT_QPA_PLATFORM=offscreen
+
+eco-src:
+	sh eco/apply.sh $(ECO_SRC)
+
+eco-bench:
+	ECO_SRC=$(ECO_SRC) ECO_BENCH_BUILD=$(ECO_BUILD)/bench THREADS=$(THREADS) sh eco/run_bench.sh
+
+eco-cases:
+	$(PYTHON_EXE) model/make_cases.py
+	$(PYTHON_EXE) model/make_eco_cases.py
+
+$(ECO_BUILD)/synth/sources.key: FORCE
+	$(call stage_key,$(SYNTH_INPUTS) $(wildcard tb/*.sv tests/cases/*) design.json eco/rtl.patch eco/tb.patch eco/apply.sh)
+
+$(ECO_BUILD)/synth/1_synth.v: $(ECO_BUILD)/synth/sources.key
+	sh eco/apply.sh $(ECO_SRC)
+	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL_DIR=$(CURDIR)/$(ECO_SRC)/rtl
+
+eco-synth: $(ECO_BUILD)/synth/1_synth.v
+
+$(ECO_BUILD)/eco/inputs.key: $(ECO_BUILD)/synth/1_synth.v $(BUILD)/final/final.odb FORCE
+	$(call stage_key,$(ECO_BUILD)/synth/1_synth.v $(BUILD)/final/final.odb $(COMMON_TCL) flow/eco_cone.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_finish.tcl)
+
+$(ECO_BUILD)/final/final.odb: $(ECO_BUILD)/eco/inputs.key
+	mkdir -p $(ECO_BUILD)/logs
+	ECO_NETLIST=$(ECO_BUILD)/synth/1_synth.v BASE_NETLIST=$(BUILD)/final/final.v CONE_FILE=$(ECO_BUILD)/eco/cone.tcl \
+	  $(ECO_ENV) $(OPENROAD) -no_init -exit flow/eco_cone.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_cone.log
+	$(ECO_ENV) $(OPENROAD) -no_init -exit flow/eco.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco.log
+	$(ECO_ENV) OPENROAD=$(OPENROAD) $(OPENROAD) -no_init -exit flow/eco_route.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_route.log
+	$(ECO_ENV) $(OPENROAD) -no_init -exit flow/eco_finish.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_finish.log
+
+eco: $(ECO_BUILD)/final/final.gds
+
+$(ECO_BUILD)/final/final.gds: $(ECO_BUILD)/final/final.odb
+	$(call stream,$(ECO_BUILD))
 
 # Checks
 check-floorplan: $(BUILD)/place/placed.odb
@@ -177,6 +234,10 @@ check-clocks:
 
 check-cells:
 	$(STAGE_ENV) $(OPENROAD) -no_init -exit scripts/check_cells.tcl
+
+# ECO readiness of a final database (ODB picks another, SPEF its parasitics)
+eco-ready:
+	$(STAGE_ENV) OPENROAD=$(OPENROAD) $(OPENROAD) -no_init -exit scripts/eco_ready.tcl
 
 early: $(BUILD)/place/placed.odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/place/placed.odb

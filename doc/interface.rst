@@ -630,3 +630,106 @@ the next, when jobs and fills never wait. At ``SAMPLES_PER_CYCLE`` = 8 every
 row takes two cycles and the bound is 5,000 cycles. The step turnaround,
 from a step's last window read to the next step's first, is at most 18
 cycles.
+
+ECO revision
+------------
+
+The ECO revision (sign-off name ``rusizi_bpr_eco``) changes one rule of the
+running best, so that refinement picks the same candidates as the
+customer's reference encoder. On equal cost it prefers the candidate with
+the shorter vector-difference code, then the lower candidate index. Every
+other part of this document holds for both revisions, and the ports,
+registers and cycle counts are the same.
+
+Running best
+~~~~~~~~~~~~
+
+The centre of the integer step (candidate 0) still starts the running best,
+whatever its cost. Each later candidate is compared with the running best
+(the incumbent) as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Candidate against the incumbent
+     - Base revision
+     - ECO revision
+   * - Lower cost
+     - Replaces it
+     - Replaces it
+   * - Higher cost
+     - Incumbent stays
+     - Incumbent stays
+   * - Equal cost, shorter code
+     - Incumbent stays
+     - Replaces it
+   * - Equal cost, equal code
+     - Incumbent stays
+     - Incumbent stays
+   * - Equal cost, longer code
+     - Incumbent stays
+     - Incumbent stays
+
+Costs are equal when their saturated 18-bit values are equal. Two costs at
+262,143 are therefore equal even when the sums before saturation differ,
+and at the ceiling the code length decides. A candidate at 262,143 still
+never replaces an incumbent below it.
+
+The code length of a candidate is the refined list's vector bits, b of its
+x difference plus b of its y difference, each against the refined list's
+predictor (see `Vector-difference bits`_). It lies in 2 to 50. The job's
+bits, the sum over both lists that the cost uses, give the same order.
+Within a pass the fixed list stays at one vector, and its bits add the same
+amount to every candidate. The running best never spans two passes, because
+each pass starts it again from candidate 0. You may therefore compare
+either sum.
+
+Index order
+~~~~~~~~~~~
+
+The incumbent holds index 0 while it is the step's centre. In the integer
+step that is candidate 0. In the half and quarter steps it is the previous
+step's winner, which is already the running best and is not evaluated
+again. Candidates 1 to 8 follow in the order of the offset table
+in `Refinement`_. Candidates are evaluated in index order, so the incumbent
+always holds a lower index than the candidate compared with it, and the
+lower-index rule keeps the incumbent whenever cost and code length are both
+equal. This includes a clamped candidate that repeats the incumbent's
+vector.
+
+A tie that the ECO revision breaks moves the step's winner, and later steps
+then start from another centre. The refined vectors and the result cost can
+therefore differ between the revisions.
+
+Test cases
+~~~~~~~~~~
+
+The case set ``eco_ties`` in ``tests/cases`` holds the tie cases. Its
+``.results.hex`` gives the base revision's results and its
+``.results_eco.hex`` the ECO revision's. Every other case set also has a
+``.results_eco.hex``. The ECO testbench reads the ECO results of every set
+and runs ``eco_ties`` in ``+test=directed``. The reference model gives the
+ECO revision with ``--revision eco``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Jobs
+     - Tie that they cover
+   * - 0 to 2
+     - Flat windows with every cost at 262,143 (lambda 0xFFFF). In jobs 0 and
+       1 the codes shorten across a length boundary. In job 2 every
+       candidate's code lies on one plateau, so the incumbent stays.
+   * - 3 to 5
+     - Equal costs with different code lengths: flat windows at lambda 0,
+       flat windows at a lambda below 1 whose weighted bits round alike, and
+       rows that are constant along x, so that x is decided by code length
+   * - 6 and 7
+     - Equal costs and equal code lengths at different indices, in the
+       integer step and in the later steps
+   * - 8 and 9
+     - The incumbent tied with a candidate, as the integer step's centre
+       and as the previous step's winner
+   * - 10
+     - Job vectors at both ends of the vector range, where a clamped
+       candidate repeats the incumbent

@@ -6,7 +6,7 @@ set design rusizi_bpr
 set build $::env(BUILD)
 set platform $::env(PLATFORM_DIR)
 set corner $::env(CORNER)
-set tag [dict get {slow SS fast FF} $corner]
+set tag [dict get {slow SS typical TT fast FF} $corner]
 set_thread_count $::env(THREADS)
 file mkdir $build/views
 

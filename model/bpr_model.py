@@ -17,6 +17,8 @@ VECTOR_MIN = -2048
 VECTOR_MAX = 2047
 STEP_SIZES = (4, 2, 1)
 PASS_LISTS = ((1, 0), (0, 1), (1, 0), (0, 1))
+REVISIONS = ("base", "eco")
+RESULT_SUFFIXES = {"base": ".results.hex", "eco": ".results_eco.hex"}
 
 TAPS = (
     (0, 0, 0, 64, 0, 0, 0, 0),
@@ -154,6 +156,15 @@ def cost(satd_value, lam, bits):
     return min(COST_MAX, satd_value + ((lam * bits) >> 4))
 
 
+# Running best
+
+def replaces(revision, index, cost_value, length, best_cost, best_length):
+    # the incumbent always holds a lower index than the candidate, so it keeps a full tie
+    if index == 0 or cost_value < best_cost:
+        return True
+    return revision == "eco" and cost_value == best_cost and length < best_length
+
+
 # Job
 
 class Job:
@@ -165,11 +176,14 @@ class Job:
 
 
 class Refiner:
-    def __init__(self, windows, original, job, trace=None):
+    def __init__(self, windows, original, job, trace=None, revision="base"):
+        if revision not in REVISIONS:
+            raise ValueError("unknown revision %r" % (revision,))
         self.windows = windows
         self.original = original
         self.job = job
         self.trace = trace
+        self.revision = revision
         self.rows = {}
         self.predictions = {}
         self.extremes = {"row": [0, 0], "prediction": [0, 0], "target": [0, 0]}
@@ -200,6 +214,9 @@ class Refiner:
             self.widen("prediction", block)
         return block
 
+    def replaces(self, index, cost_value, length, best_cost, best_length):
+        return replaces(self.revision, index, cost_value, length, best_cost, best_length)
+
     def evaluate(self, target_block, refined, vector, other_bits):
         error = residual(target_block, self.prediction(refined, vector))
         satd_value, raw = satd(error)
@@ -210,6 +227,7 @@ class Refiner:
         job = self.job
         current = list(job.vectors)
         best_cost = None
+        best_length = None
         for pass_number in range(1, job.pass_cap + 1):
             refined, fixed = PASS_LISTS[pass_number - 1]
             fixed_prediction = self.prediction(fixed, current[fixed])
@@ -231,21 +249,26 @@ class Refiner:
                 for index, wanted, vector in candidates:
                     satd_value, raw, bits, candidate_cost = self.evaluate(
                         target_block, refined, vector, other_bits)
-                    if index == 0 or candidate_cost < best_cost:
+                    length = vector_bits(vector, job.predictors[refined])
+                    incumbent = (best, best_cost, best_length)
+                    taken = self.replaces(index, candidate_cost, length, best_cost, best_length)
+                    if taken:
                         best = vector
                         best_cost = candidate_cost
+                        best_length = length
                     if self.trace:
                         self.trace({"event": "candidate", "pass": pass_number, "step": step,
                                     "index": index, "wanted": wanted, "vector": vector,
                                     "satd": satd_value, "raw": raw, "bits": bits,
-                                    "cost": candidate_cost, "best": best,
-                                    "best_cost": best_cost})
+                                    "length": length, "cost": candidate_cost,
+                                    "incumbent": incumbent, "taken": taken, "best": best,
+                                    "best_cost": best_cost, "best_length": best_length})
             current[refined] = best
         return current[0], current[1], best_cost
 
 
-def refine(window0, window1, original, job, trace=None):
-    return Refiner((window0, window1), original, job, trace).run()
+def refine(window0, window1, original, job, trace=None, revision="base"):
+    return Refiner((window0, window1), original, job, trace, revision).run()
 
 
 # Port words
@@ -342,29 +365,31 @@ def print_record(record):
         return
     clamped = "" if record["wanted"] == record["vector"] else "  clamped from %s" % (
         format_vector(record["wanted"]),)
-    print("pass %d step %d index %d vector %s satd %6d bits %3d cost %6d  best %s %6d"
+    print("pass %d step %d index %d vector %s satd %6d bits %3d length %2d cost %6d  best %s %6d"
           "  raw %s%s"
           % (record["pass"], record["step"], record["index"], format_vector(record["vector"]),
-             record["satd"], record["bits"], record["cost"], format_vector(record["best"]),
-             record["best_cost"], "/".join(str(s) for s in record["raw"]), clamped))
+             record["satd"], record["bits"], record["length"], record["cost"],
+             format_vector(record["best"]), record["best_cost"],
+             "/".join(str(s) for s in record["raw"]), clamped))
 
 
-def trace_case(cases, name, number):
+def trace_case(cases, name, number, revision="base"):
     jobs = read_hex(os.path.join(cases, name + ".jobs.hex"))
     blocks = parse_fill_words(read_hex(os.path.join(cases, name + ".fill.hex")))
-    results = read_hex(os.path.join(cases, name + ".results.hex"))
+    results_name = name + RESULT_SUFFIXES[revision]
+    results = read_hex(os.path.join(cases, results_name))
     job = parse_job_word(jobs[number])
     print("job %d of %s: list 0 %s predictor %s, list 1 %s predictor %s, lambda 0x%04x, pass cap %d"
           % (number, name, format_vector(job.vectors[0]), format_vector(job.predictors[0]),
              format_vector(job.vectors[1]), format_vector(job.predictors[1]), job.lam,
              job.pass_cap))
     window0, window1, original = blocks[number]
-    vector0, vector1, cost_value = refine(window0, window1, original, job, print_record)
+    vector0, vector1, cost_value = refine(window0, window1, original, job, print_record, revision)
     word = result_word(vector0, vector1, cost_value)
-    print("result list 0 %s list 1 %s cost %d word %024x"
-          % (format_vector(vector0), format_vector(vector1), cost_value, word))
+    print("%s result list 0 %s list 1 %s cost %d word %024x"
+          % (revision, format_vector(vector0), format_vector(vector1), cost_value, word))
     if word != results[number]:
-        print("MISMATCH: %s holds %024x" % (name + ".results.hex", results[number]))
+        print("MISMATCH: %s holds %024x" % (results_name, results[number]))
         return 1
     return 0
 
@@ -465,6 +490,13 @@ def selftest():
     check("residual maximum", residual([[24808]], [[-16880]])[0][0], 2078)
     check("residual minimum", residual([[-16623]], [[33247]])[0][0], -2078)
     check("cost ceiling", cost(262000, 0xFFFF, 100), COST_MAX)
+    check("base keeps a tie with a shorter code", replaces("base", 3, 900, 2, 900, 6), False)
+    check("ECO takes a tie with a shorter code", replaces("eco", 3, 900, 2, 900, 6), True)
+    check("ECO keeps a tie with a longer code", replaces("eco", 3, 900, 8, 900, 6), False)
+    check("ECO keeps a tie with an equal code", replaces("eco", 3, 900, 6, 900, 6), False)
+    check("ECO takes a shorter code at the ceiling", replaces("eco", 8, COST_MAX, 2, COST_MAX, 4), True)
+    check("ECO keeps a cheaper incumbent", replaces("eco", 1, 901, 2, 900, 50), False)
+    check("centre starts the running best", replaces("eco", 0, COST_MAX, 50, 0, 2), True)
     check("clamp at +2047", clamp_component(2051, 2047), 2047)
     check("clamp at -2048", clamp_component(-2052, -2048), -2048)
     check("window clamp", clamp_component(4 * 20 + 60, 4 * 20 + 3), 4 * 20 + 51)
@@ -479,6 +511,8 @@ def main():
     parser.add_argument("--selftest", action="store_true", help="check values from the specification")
     parser.add_argument("--trace", nargs=2, metavar=("NAME", "JOB"),
                         help="print every candidate of job JOB (from 0) of case set NAME")
+    parser.add_argument("--revision", choices=REVISIONS, default="base",
+                        help="base, or eco for the equal-cost tie-break on code length")
     parser.add_argument("--cases", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                         "..", "tests", "cases"))
     arguments = parser.parse_args()
@@ -486,7 +520,8 @@ def main():
     if arguments.selftest:
         return selftest()
     if arguments.trace:
-        return trace_case(arguments.cases, arguments.trace[0], int(arguments.trace[1]))
+        return trace_case(arguments.cases, arguments.trace[0], int(arguments.trace[1]),
+                          arguments.revision)
     parser.print_help()
     return 2
 
