@@ -286,9 +286,9 @@ The widths add up to 3 x 33.25 + 52 + 45 = 196.75 um and the heights to
 ====== ============================================ ===== ==================================================
 Edge   Ports                                        Pins  Span
 ====== ============================================ ===== ==================================================
-North  ``fill_*``                                   261   Interpolation channel, one pin per 0.2 um on M5
-West   ``job_*``, ``result_*``, ``pixel_phase``     197   Street, one pin per 0.35 um on M4 and M6
-South  ``ring_*``, clocks, resets, ``scan_*``       91    Ring pins west of the clock, scan pins east of it
+North  ``fill_*``                                   261   Interpolation channel, on M5, two tracks apart
+West   ``job_*``, ``result_*``, ``pixel_phase``     197   Street, on M4, two tracks apart
+South  ``ring_*``, clocks, resets, ``scan_*``       91    Ring pins west of the clock, scan pins east, on M5
 ====== ============================================ ===== ==================================================
 
 Every port is registered at the boundary by a register under its pin, and
@@ -313,7 +313,8 @@ Layer  Direction  Use
 M1, M2 Horizontal Rails on every 0.27 um row
 M5     Vertical   Straps, and over each SRAM a macro grid to its M4 supply pins
 M6     Horizontal Straps over the whole core
-M7     Vertical   Straps at 10.8 um, which leave most of M7 to signals
+M7     Vertical   Straps at 10.8 um, which leave most of M7 to signals, and
+                  at 5.4 um over each SRAM
 M8     Horizontal Straps
 M9     Vertical   Straps under the bumps, which carry the feed points
 ====== ========== ===========================================================
@@ -321,17 +322,20 @@ M9     Vertical   Straps under the bumps, which carry the feed points
 The M5 and M6 straps start from the kit's widths (0.12 and 0.288 um) and
 pitch (5.4 um). Vias use the multi-cut classes on V3 to V6 and 0.046 um and
 0.057 um cut spacing on V7 and V8. M8 and M9 straps are 1.6 um wide at a
-12.5 um pitch for each rail. M9 is thin, so at 25 um a rail the first
-routed block dropped 3.7% at the workload's power (the first routed block's
-record in ``runs/``).
+6.25 um pitch for each rail, eight to the bump pitch. M9 is thin, so at
+25 um a rail the first routed block dropped 3.7% at the workload's power,
+and at 12.5 um the second dropped 2.08% on VDD at the east SRAM stack (the
+routed blocks' records in ``runs/``).
 
 The supplies come straight from the encoder die's bumps above the block.
-Each rail's bumps are 50 um apart in rows 50 um apart, the two rails 25 um
-apart along a row, about 4 x 5 = 20 a rail over the core, and each
-is modelled as feed points 2 um apart along the M9 strap of its rail under
-its 16 um pad (``scripts/power_sources.tcl`` writes them).
-The block's own M9 straps take the bumps, so no die-level grid adds drop in
-series with the block's, and the whole budget below is the block's share.
+Each rail's bumps are 50 um apart in rows 50 um apart from y = 25 um. Along
+a row the VDD bumps start at x = 9.16 um and the VSS bumps at x = 32.16 um
+from the block's origin, about 4 x 5 = 20 a rail over the core. Each bump
+is modelled as feed points 2 um apart along every M9 strap of its rail
+under its 16 um pad (``scripts/power_sources.tcl`` writes them). The chip
+must place the block on this bump array. The block's own M9 straps take the
+bumps, so no die-level grid adds drop in series with the block's, and the
+whole budget below is the block's share.
 
 Static drop must stay within 2% of the supply on each rail. Sign-off's power
 analysis runs at the typical corner, so the bar is 14 mV at 0.7 V. The load
@@ -346,13 +350,17 @@ flops, and may add or move at most 400 instances. The base revision keeps
 these margins for it:
 
 * The compare-and-select path keeps 15% of the period as slack at the slow
-  corner, 0.15 x 842 = 126 ps.
+  corner, 0.15 x 842 = 126 ps. The flow's repairs after the tree time the
+  winner register and its clock gate with that much more setup uncertainty,
+  and ``make eco-ready`` measures the margin on the final database.
 * Room is left for new cells within 10 um of the compare cells.
 * The winner register's clock leaf can take five more sinks within the 60 ps
   slew limit at the slow corner, and the scan chain is ordered by location
   there, so the new flops join that leaf and chain.
 
-The clock tree, the power grid and untouched cells stay frozen. The ECO is a
+The patch adds six flops, not five, because it keeps the incumbent's code
+length in six bits (the specification's section on the ECO revision). The
+clock tree, the power grid and untouched cells stay frozen. The ECO is a
 script on the frozen database, with its RTL and test changes as patches in
 ``eco/``.
 

@@ -1,0 +1,353 @@
+Rusizi-BPR integration notes
+============================
+
+Rusizi-BPR is delivered as one flat hard block, ``rusizi_bpr``, in ASAP7. Its
+core runs on ``core_clk`` at 1.188 GHz (842 ps) and its register ring slave on
+``ring_clk`` at 100 MHz, and it holds twelve ``fakeram7_64x256`` SRAMs. The
+base revision and the ECO revision share one outline, one pin placement and
+one set of ports. What each port does is specified in *Rusizi-BPR interface*,
+and the floorplan and clocking in *Rusizi-BPR implementation plan*.
+
+Each figure below names its commit and the run record in ``runs/`` that holds
+it. Most come from the final database of flow commit 9a78d15 and its whole
+sign-off run, which ended SIGNOFF OPEN on the VDD drop and on the skew of one
+port register, so the block is not signed off. Since that run the supply
+straps have been widened and the scan chain ends are chosen by clock arrival
+(commits c5068a3 and 68573f5). Figures that rest on the SRAMs' typical-only
+view are marked as estimates.
+
+Outline and pins
+----------------
+
+The origin is the lower-left corner of the die, and the long side is vertical.
+You place the block unrotated and unmirrored (N), because the supply straps
+and the bump positions below are not symmetric about its centre. The outline
+is fixed from RTL freeze on and held by a sign-off goal, so both revisions and
+later builds keep it.
+
+================= ===================================================== ========================================
+Figure            Value                                                 Source
+================= ===================================================== ========================================
+Die               (0, 0) to (204.39, 265.68) um, 54,302.3 um2           9a78d15, ``runs/route_second.rst``
+Core rows         (2.16, 2.16) to (202.23, 263.52) um, 52,290.3 um2     9a78d15, final DEF, ``runs/signoff.csv``
+Height over width 1.300 (specification 1.3)                             9a78d15, ``runs/route_second.rst``
+================= ===================================================== ========================================
+
+The block routes its signals on M2 to M7 and carries its supply on M8 and M9.
+Its abstract blocks all layers from M1 to M9 over the whole outline, so no
+chip wire crosses the block. The signal pins lie on the die edge, at least two
+routing tracks (0.096 um) apart, and the east edge has none.
+
+====== ============================================== ===== ===== ==================================
+Edge   Ports                                          Pins  Layer Pin centres along the edge (um)
+====== ============================================== ===== ===== ==================================
+North  ``fill_*``                                     261   M5    x = 63.228 to 88.188
+West   ``pixel_phase``, ``job_*``, ``result_*``       197   M4    y = 54.972 to 73.788
+South  ``ring_in_*``, ``ring_out_*``                  68    M5    x = 91.740 to 98.172
+South  ``ring_rst_n``, ``ring_clk``                   2     M5    x = 99.228, 100.236
+South  ``core_clk``, ``core_rst_n``                   2     M5    x = 102.204, 103.212
+South  ``scan_out``, ``scan_en``, ``scan_in``         19    M5    x = 104.316 to 106.044
+====== ============================================== ===== ===== ==================================
+
+The positions are read from the final DEF of 9a78d15, and ``flow/pins.tcl``
+places them. ``core_clk`` sits at the middle of the south edge. The pin placer
+interleaves the bits of the fill bus and of the job and result buses, so you
+take the position of each bit from the LEF abstract of the build that you
+receive. Bits 95 to 66 of ``result_data`` are always zero, and bits 255 to 240
+of ``fill_tdata`` are not read.
+
+Clocks
+------
+
+============ ========== ========== ==========================================
+Clock        ``func``   ``shift``  Drives
+============ ========== ========== ==========================================
+``core_clk`` 842 ps     10 ns      Everything but the ring slave
+``ring_clk`` 10 ns      10 ns      Ring slave and scan chain 8
+============ ========== ========== ==========================================
+
+The two clocks are asynchronous, and you declare them so at the top. Inside
+the block they meet only at two-flop synchronizers and at snapshot words held
+stable under a handshake, and the block's SDC bounds those paths. The SDC adds
+25 ps of setup and 8 ps of hold uncertainty and 5% OCV, and limits clock-path
+slew to 60 ps. ``ring_clk`` must be at least four times slower than
+``core_clk`` (*Rusizi-BPR interface*, section "Resets").
+
+The neighbours on the fill, job and result ports run from the 594 MHz pixel
+clock, which the block does not receive. You mark its edges with
+``pixel_phase``. It must be high in the ``core_clk`` cycle that follows each
+rising edge of the pixel clock and low in the next one, so it toggles in each
+cycle, and holding it constant is not supported. Drive it from a ``core_clk``
+register that toggles in step with the pixel clock (where the pixel clock is
+divided from ``core_clk``, the divider's state register is one). It is timed
+as a job port input. The neighbours must change their outputs only at pixel
+clock edges, which a 594 MHz register does (*Rusizi-BPR interface*, section
+"Transfers at the pixel clock").
+
+Clock latency
+~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the block's registers,
+not from the clock pin. At the top you therefore balance the neighbours'
+registers against the ``core_clk`` pin plus that mean insertion delay. If you
+balance against the pin alone, the block's registers clock later than their
+neighbours by the whole insertion, which each output path loses from its
+budget and each input path adds to its hold risk.
+
+============================================ ========================= ========================= =================================
+Figure                                       SS                        FF                        Source
+============================================ ========================= ========================= =================================
+Register insertion, min / mean / max (late)  391.9 / 416.5 / 491.7 ps  224.3 / 246.3 / 282.7 ps  9a78d15, ``runs/own_checks.rst``
+Register skew                                99.9 ps                   58.5 ps                   9a78d15, ``runs/own_checks.rst``
+Mean in the sign-off's port skew check       386.8 ps                  not recorded              9a78d15, ``runs/route_second.rst``
+SRAM branch lead (estimate)                  94.7 ps                   49.1 ps                   9a78d15, ``runs/own_checks.rst``
+Register insertion after the clock tree      401.0 to 475.0 ps         not recorded              aab738e, ``runs/cts_second.rst``
+============================================ ========================= ========================= =================================
+
+The first two rows are late arrivals from ``make check-clocks``, and the port
+budgets take each register's arrival midway between early and late. The SRAM
+clock pins sit on a separate branch, tapped from the trunk ahead of the
+register leaves so that SRAM input hold is met at the fast corner
+(*Rusizi-BPR implementation plan*, section "Clock tree"). That lead is
+internal, and you do not balance against it. The Liberty views carry min and
+max clock tree paths on both clock pins, which span the tree from its earliest
+pin (the SRAM branch and the clock gates) to its latest, so balance against
+the mean rather than either bound. The least ``ring_clk`` insertion at a
+register was 97.0 ps at SS on the first routed block (55c0645,
+``runs/own_checks.rst``), which its 5 ns budgets absorb.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each passes
+a two-flop synchronizer in its own domain. The registers of that domain clear
+at the third rising edge of its clock after the reset is asserted and run
+again from the third rising edge after it is released. Both clocks must run
+during either reset.
+
+============== ============== ============================================== ======================================
+Reset          Minimum length Clears                                         Leaves running
+============== ============== ============================================== ======================================
+``core_rst_n`` 4 ``core_clk`` Both window banks, any job in progress, the    LAMBDA, PASS_CAP and STATUS
+               cycles         result port, the core's settings and the
+                              result count
+``ring_rst_n`` 4 ``ring_clk`` LAMBDA, PASS_CAP, STATUS and at most two words The core's settings, until the
+               cycles         held in the slave                              defaults reach it
+============== ============== ============================================== ======================================
+
+While a domain is in reset its ports accept nothing: ``fill_tready``,
+``job_ready`` and ``result_valid`` are low in a core reset, and
+``ring_in_ready`` and ``ring_out_valid`` in a ring reset. After a core reset
+``job_ready`` rises only when settings have arrived from the ring, typically
+within ten ring cycles. Fills and jobs carry no tag and are paired by order,
+so after a core reset the reference cache and motion estimation must both
+restart from the same block, with its first fill beat and its job. After a
+ring reset the defaults are sent to the core, so you program LAMBDA and
+PASS_CAP again and wait for SYNC bit 0 to read low (*Rusizi-BPR interface*,
+sections "Resets" and "Settings and status").
+
+The SDC bounds each reset from its pin to its synchronizer within one
+``core_clk`` period (842 ps) and checks no hold on it. The Liberty views carry
+the bound as a setup arc to the reset's clock, and the resets need no other
+relation to the clocks.
+
+Port budgets
+------------
+
+Every input is sampled by a register and every output comes from a register.
+No path runs from an input port to an output port, and no port path ends at an
+SRAM. The flow buffers each port but the clocks (``flow/place.tcl``) and
+places each port register near its pin. The SDC assumes that a
+``BUFx2_ASAP7_75t_R`` drives each input and that each output carries 5 fF. If
+the top drives more weakly or loads more heavily, recheck the ports with the
+views.
+
+The budget is the input or output delay outside the block, counted from the
+mean clock arrival above. The chip's wire and logic between a neighbour's
+register and the block's pin must fit in it. The minimum is 0 at each port.
+
+=============== ================================================================ ============ ======
+Interface       Ports                                                            Clock        Budget
+=============== ================================================================ ============ ======
+Fill            ``fill_tvalid``, ``fill_tdata``, ``fill_tlast``, ``fill_tuser``, ``core_clk`` 340 ps
+                ``fill_tready``
+Job and result  ``pixel_phase``, ``job_valid``, ``job_data``, ``job_ready``,     ``core_clk`` 420 ps
+                ``result_valid``, ``result_data``, ``result_ready``
+Ring            ``ring_in_valid``, ``ring_in_data``, ``ring_in_ready``,          ``ring_clk`` 5 ns
+                ``ring_out_valid``, ``ring_out_data``, ``ring_out_ready``
+Scan, ``func``  ``scan_in`` and ``scan_out``, chains 0 to 7                      ``core_clk`` 420 ps
+Scan, ``func``  ``scan_in[8]``, ``scan_out[8]``                                  ``ring_clk`` 5 ns
+All, ``shift``  Each port but the clocks, the resets and ``scan_en``             Its clock    5 ns
+=============== ================================================================ ============ ======
+
+The budgets are set in ``constraints/rusizi_bpr_func.sdc`` and
+``constraints/rusizi_bpr_shift.sdc``. Inside the block a fill input keeps
+842 - 340 - 25 = 477 ps for its buffer, wire and setup, and a job or result
+input keeps 397 ps (*Rusizi-BPR implementation plan*, section "Floorplan").
+Sign-off holds each register on a port path within 42.1 ps (5% of the
+period) of the mean arrival. At 9a78d15 one of 427, the last flop of a scan
+chain on a late gated leaf, was 43.7 ps off at SS (``runs/route_second.rst``).
+The flow now takes chain ends from ungated leaves near the mean, which no
+whole run has measured yet.
+
+Supply and bumps
+----------------
+
+The block has one supply pair, VDD and VSS, with its pins on M9, and is fed
+straight from the encoder die's bumps above it. This is a requirement on chip
+integration: you must place the block so that its bumps land at the following
+positions from its origin.
+
+==== ============================================ ================================= =====
+Rail Bump centres, x (um)                         Rows, y (um)                      Pad
+==== ============================================ ================================= =====
+VDD  9.16 + 50k (9.16, 59.16, 109.16, 159.16)     25 + 50k (25, 75, 125, 175, 225)  16 um
+VSS  32.16 + 50k (32.16, 82.16, 132.16, 182.16)   25 + 50k, the same rows           16 um
+==== ============================================ ================================= =====
+
+That is 20 bumps for each rail. The M8 and M9 straps are 1.6 um wide and
+repeat every 6.25 um for each rail (``flow/pdn.tcl``), eight times in the
+50 um bump pitch, so each bump centre lies on an M9 strap of its rail, with two
+or three straps of that rail under each pad. ``scripts/power_sources.tcl``
+(``make sources``) places the bumps by these coordinates, fails where a bump
+is not centred on a strap of its net, and writes the feed points that the
+static drop analysis uses.
+
+The specification gives the block the whole static drop limit, 2% of the
+supply on each rail (14 mV at 0.7 V, as the power analysis runs at the typical
+corner), because the bumps land on the block's M9 and no die-level grid adds
+drop in series (*Rusizi-BPR implementation plan*, section "Power grid"). The
+drops of the levels of a hierarchy add, so the block's share is the whole 2%
+only while it is fed this way. Chip metal in series between a pad and the
+block's M9, or a bump that misses its strap, would add drop that no budget
+covers. The analysis starts at the pads, so the drop of the bumps and the
+package is the chip's. The load is the power of the testbench's workload run
+on the final netlist, plus 3 mW for each SRAM.
+
+=================================== ================================== ==================================
+Figure                              Value                              Source
+=================================== ================================== ==================================
+Power at the workload (estimate)    120.23 mW                          9a78d15, ``runs/route_second.rst``
+Static drop, VDD (estimate)         2.08% (14.6 mV at ``u_pred_l1``)   9a78d15, ``runs/route_second.rst``
+Static drop, VSS (estimate)         1.34%                              9a78d15, ``runs/route_second.rst``
+=================================== ================================== ==================================
+
+These figures were measured on the older grid, whose M8 and M9 straps repeated
+every 12.5 um for each rail. There the VDD drop exceeded the 2% limit at the
+east SRAM stack, 26 um east of the last VDD bump column.
+
+.. note::
+
+   Figures to be replaced. The M8 and M9 straps have since been moved to a
+   6.25 um pitch (commit c5068a3). The whole run that measures power and
+   static drop on that grid is in progress, and its figures will replace the
+   three above.
+
+Scan
+----
+
+Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``, and no chain crosses a
+clock domain. Raising ``scan_en`` selects the scan input of each flop and the
+test enable of each clock gate, so all flops shift but the 16 synchronizer
+flops, which belong to no chain. Shift runs at 100 MHz (mode ``shift``, both
+clocks at 10 ns). The ASAP7 scan flop (``SDFH``) has only an inverted output,
+so each flop inverts the data that it shifts.
+
+======== ============ ============ ==============================
+Chains   Clock        Flops        At ``scan_out``
+======== ============ ============ ==============================
+0 to 7   ``core_clk`` 1,248 each   The pattern as shifted in
+8        ``ring_clk`` 123          The pattern inverted
+======== ============ ============ ==============================
+
+The chain lengths come from the scan shift simulation on the placed database
+of f46c605 (``runs/own_checks.rst``), and ``make scan-sim`` passed on all nine
+chains of the final database of 9a78d15 (``runs/route_second.rst``).
+
+In mode ``func`` the scan ports carry port budgets, so each chain's first and
+last flops are port registers. After the clock tree is built, the flow
+reorders each chain so that neighbours share a clock leaf, and takes the first
+and last flops from ungated leaves whose arrival lies within 8 ps of the port
+registers' mean (``flow/scan_reorder.tcl``). No chain ends on a synchronizer,
+and the wire from a chain's last flop to its ``scan_out`` is repeated every
+60 um. Both modes hold ``scan_en`` constant, so no view times a change of it.
+You switch it with the clocks stopped, or time the transition at the top from
+the netlist and SPEF. Capture is neither a sign-off mode nor simulated.
+
+Views
+-----
+
+``make views`` builds the views of both revisions from their final databases,
+into ``build/rusizi_bpr/views`` and ``build/rusizi_bpr_eco/views``.
+
+======== ===================================== ===================================================
+View     Files                                 Made by
+======== ===================================== ===================================================
+GDS      ``rusizi_bpr.gds``                    ``make gds`` or ``make eco``, streamed with KLayout
+Abstract ``rusizi_bpr.lef``                    ``write_abstract_lef``, occupied layers blocked
+Liberty  ``rusizi_bpr_CORNER.lib``             ``write_timing_model`` in mode ``func`` on the
+                                               built tree and extracted parasitics
+Netlist  ``rusizi_bpr.v``                      The final database, with scan chains and tree
+SPEF     ``rusizi_bpr_CORNER.spef``            ``extract_parasitics`` with the kit's rules
+SDC      ``rusizi_bpr_func.sdc``,              Copies of ``constraints/``, with the common and
+         ``rusizi_bpr_shift.sdc``              crossing files that they source
+======== ===================================== ===================================================
+
+CORNER is ``slow`` (SS, 0.63 V, 100 C), ``typical`` (TT, 0.7 V, 25 C) or
+``fast`` (FF, 0.77 V, 0 C). Setup and hold are signed off at SS and FF, and
+power and static drop at TT. ``flow/views.tcl`` writes each corner in a
+separate OpenROAD session, because with several corners loaded the fast model
+takes the slow clock-to-output delays and hides hold at the top. It drops the
+clock ports' driving cell first, which the model would otherwise count into
+each arc. At 9a78d15 ``make views`` wrote the slow and fast corners, with the
+fast view timed at 0.00 ps of hold slack (``runs/route_second.rst``), and the
+typical corner has been added since. The Liberty views model mode ``func``
+only and carry no arc on ``scan_en``, so you time shift from the netlist, the
+SPEF and the ``shift`` SDC. ASAP7 has one set of extraction rules, so the
+three SPEF files carry the same parasitics. The SDC files source
+``/opt/signoff/sdc.tcl``, which counts each budget from the register nearest
+the mean clock arrival (``-reference_pin``), so a tool that reads them needs
+that file.
+
+The SRAM view gives timing at 0.7 V and 25 C only. Sign-off derates it by 10%
+at all corners, to 240 ps clock-to-output and 55 ps setup and hold
+(*Rusizi-BPR implementation plan*, section "Memories"). Slacks on paths to and
+from the SRAMs, the SRAM branch lead, the power and the static drop are
+therefore estimates. No port arc of the Liberty views passes through an SRAM,
+but the block's internal slacks do. At 9a78d15 sign-off gave +22.0 ps of setup
+slack and +4.7 ps of hold slack over both modes and all corners (estimates),
+with no marker in routing, DRC or LVS (``runs/route_second.rst``).
+
+ECO revision
+------------
+
+The ECO revision (sign-off name ``rusizi_bpr_eco``) changes one rule of the
+running best. On equal cost it prefers the candidate with the shorter
+vector-difference code, then the lower index, as the customer's reference
+encoder does (*Rusizi-BPR interface*, section "ECO revision"). Its ports, ring
+registers, cycle counts, outline, pins and pin order are the base's, so you
+can exchange the two revisions' views without a change at the top. Results can
+differ where a tie moves a step's winner.
+
+The base's RTL and scripts stay frozen. ``eco/apply.sh`` applies
+``eco/rtl.patch`` and ``eco/tb.patch`` to a copy, and ``make eco`` synthesizes
+the copy and rebuilds the changed cones in the base's final database
+(``flow/eco_cone.tcl``, ``flow/eco.tcl``, ``flow/eco_route.tcl``,
+``flow/eco_finish.tcl``). Six flops that hold the winner's code length are
+added beside the winner register, on its clock leaves and scan chains. The new
+cells go into free sites beside the compare, and only the changed nets are
+routed again. The clock tree, the supply grid and the placement of the base's
+cells stay as they are.
+
+The ECO revision is signed off with ``signoff/rusizi_bpr_eco.toml``. It has
+the base's limits, a ``[frozen]`` table (ports, pins, pin order, outline,
+clock tree, placement, and V7 to M9) and a goal of at most 400 cells added or
+moved. The new flops lengthen the chains that hold the winner registers
+(chains 1, 2 and 3 on the 9a78d15 database, ``runs/eco_ready.rst``), so take
+the ECO revision's chain lengths from its netlist
+(``make scan-sim ODB=build/rusizi_bpr_eco/final/final.odb``). On the base's
+final database of 9a78d15 the compare path kept 104.2 ps of setup slack at SS,
+short of the 126.3 ps reserved for the tie-break
+(*Rusizi-BPR implementation plan*, section "ECO readiness", and
+``runs/eco_ready.rst``). No run of the ECO revision is recorded yet, so these
+notes give no figure for it.
