@@ -19,8 +19,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Free the fill, then let the global router follow the edits
-remove_fillers
+# Let the global router follow the edits
 global_route -start_incremental
 
 # Note the placed cells of the base, which stay where they are
@@ -211,6 +210,44 @@ foreach round {1 2 3} {
   }
 }
 
+# Free the fill within 10 um of the new cells. A removal and refill of the whole block's
+# fill takes over ten minutes, since each new name is checked against the old ones.
+set xs {}
+set ys {}
+foreach inst $new_insts {
+  lassign [$inst getLocation] x y
+  lappend xs $x
+  lappend ys $y
+}
+set reach [expr {10 * $dbu}]
+set x_min [expr {[tcl::mathfunc::min {*}$xs] - $reach}]
+set x_max [expr {[tcl::mathfunc::max {*}$xs] + $reach}]
+set y_min [expr {[tcl::mathfunc::min {*}$ys] - $reach}]
+set y_max [expr {[tcl::mathfunc::max {*}$ys] + $reach}]
+set freed 0
+foreach inst $base_placed {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER" && ![string match DECAP* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
+    odb::dbInst_destroy $inst
+    incr freed
+  }
+}
+set new_names [dict create]
+foreach inst $new_insts {
+  dict set new_names [$inst getName] 1
+}
+set base_placed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_names [$inst getName]]} {
+    lappend base_placed $inst
+  }
+}
+puts [format "eco: %d fill cells freed in (%.1f %.1f) to (%.1f %.1f) um" $freed \
+  [expr {$x_min / double($dbu)}] [expr {$y_min / double($dbu)}] [expr {$x_max / double($dbu)}] [expr {$y_max / double($dbu)}]]
+
 # Legalize the new cells only
 foreach inst $base_placed {
   $inst setPlacementStatus LOCKED
@@ -219,9 +256,6 @@ detailed_placement
 foreach inst $base_placed {
   $inst setPlacementStatus PLACED
 }
-
-# Fill ahead of routing, so that the router sees the decaps' shapes
-filler_placement $filler_cells
 check_placement -verbose
 
 # Hang each new flop on the nearest leaf of the winner register's clock, and take its scan
@@ -318,8 +352,13 @@ dict for {name net} $rerouted {
   }
 }
 puts "eco: [dict size $rerouted] nets to route again"
-global_connect
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+
+# Fill ahead of the detailed route, so that the router sees the decaps' shapes. The
+# global router is done first, since it would follow every filler cell as an edit.
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
 
 # Record what the ECO changed, and write the placed database for the detailed route
 set file [open $build/reports/eco_changes.txt w]
