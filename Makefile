@@ -18,7 +18,7 @@ OPENROAD ?= openroad
 SIGNOFF ?= signoff
 PYTHON_EXE ?= python3
 
-.PHONY: all synth synth-modules floorplan sources place cts grt route finish gds views signoff check-floorplan check-clocks check-cells eco-ready early function turnaround scan-sim reset-sim trace-digests trace-check eco eco-src eco-bench base-views eco-views eco-cases eco-synth ci picture clean FORCE
+.PHONY: all synth synth-modules floorplan sources place cts grt route finish gds views signoff base-signoff eco-signoff check-floorplan check-clocks check-cells eco-ready early function turnaround scan-sim reset-sim trace-digests trace-check eco eco-src eco-bench base-views eco-views eco-cases eco-synth ci picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -177,11 +177,24 @@ eco-views: $(ECO_BUILD)/final/final.gds
 # Every check runs, and the target fails if any of them does.
 OWN_CHECKS := check-clocks check-cells scan-sim reset-sim turnaround eco-ready
 
-signoff: $(BUILD)/final/final.gds
+signoff: base-signoff eco-signoff
+
+base-signoff: $(BUILD)/final/final.gds
 	@status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/full || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check ODB=$(BUILD)/final/final.odb || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# The ECO revision's sign-off, and the own checks of its layout
+ECO_CHECKS := check-clocks check-cells scan-sim eco-ready
+
+eco-signoff: $(ECO_BUILD)/final/final.gds
+	@status=0; \
+	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j $(THREADS) --out build/signoff/eco || status=1; \
+	for check in $(ECO_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check BUILD=$(ECO_BUILD) ODB=$(ECO_BUILD)/final/final.odb || { echo "eco-signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 

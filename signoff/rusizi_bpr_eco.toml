@@ -19,6 +19,8 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["V7", "M8", "V8", "M9"]
 reason = "the ECO revision changes only the running best's compare and select, on the signed-off base"
 
+# The specification's bound on the instances that the ECO adds or moves
 [[goal]]
-figure = "cells_added + cells_moved"
+figure = "eco_instances"
+value = "cells_added + cells_moved"
 max = 400
