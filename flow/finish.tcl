@@ -26,9 +26,9 @@ report_wns -min
 report_tns -min
 
 # Repair the last misses of timing, slew and capacitance, if there are any: free the fill,
-# repair, and route every signal
-# net again along fresh guides. An incremental detailed route of the database that was
-# read back rerouted from no guides and stopped at 2.7 million markers.
+# repair with margin, and route every signal net again along fresh guides. The legalizer
+# here may move any cell under its wires, which stopped an incremental detailed route at
+# 2.7 million markers; the ECO stage locks the placed cells instead.
 set block [ord::get_db_block]
 set setup_misses [llength [find_timing_paths -path_delay max -slack_max -0.01 -group_path_count 1]]
 set hold_misses [llength [find_timing_paths -path_delay min -slack_max -0.01 -group_path_count 1]]
@@ -38,9 +38,9 @@ puts "finish: setup misses $setup_misses, hold misses $hold_misses, slew misses 
 set repaired [expr {$setup_misses + $hold_misses + $slew_misses + $capacitance_misses > 0}]
 if {$repaired} {
   remove_fillers
-  repair_design
-  repair_timing -hold -hold_margin 3 -max_buffer_percent 5
-  repair_timing -setup -setup_margin 0
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+  repair_timing -setup -setup_margin 5
   detailed_placement
   filler_placement $filler_cells
   global_connect
