@@ -21,3 +21,6 @@ grt_margin,global route,0.0,0,0.0,0,,29915,"1d2f773; 15 ps of hold margin, 1,706
 route_second,detailed route,23.9,0,1.8,0,0,29915,"1d2f773; routed database before the post-route stage; port skew 49.0 ps; IR VDD 2.08%; 9 slew misses"
 final_second,sign-off,22.0,0,4.7,0,0,29917,"9a78d15; SIGNOFF OPEN, 26 passed; open: IR VDD 2.08%, port skew 43.7 ps on one register"
 synth_modules_s8,synthesis,,,,,,9660,"77,270 cells flat at S = 8 (a0fe8bc); 95,025 by module, hierarchical (runs/synth_modules.rst)"
+ir_grid,pdn,,,,,,,"grid variants on the second block judged by the ir check: VDD 2.08% at 12.5 um M8/M9, 1.40% at 6.25 um, 1.33% with M7 over the SRAMs (runs/ir_grid.rst)"
+eco_first,eco,179.6,0,4.7,0,0,29924,"ECO stage on the second block (9d5310b): 113 cells added, 43 removed, 166 nets rerouted in two rounds; compare slack 104.2 -> 179.6 ps (runs/eco_first.rst)"
+route_third,signoff,5.9,0,-0.8,0,0,29790,"68573f5, make signoff from an empty build in 94 min: FAIL on 23/54 slew pins and one 0.8 ps hold miss; IR 1.05%/0.81%, port skew 21.6 ps (runs/route_third.rst)"
