@@ -136,8 +136,10 @@ Minor findings
        register, 120 ps early.
      - Every port is registered at the boundary.
      - Sign-off port skew items. On the final block of the second pass one register
-       of 427 is over, the last flop of a scan chain (43.7 ps against
-       42.1 ps), which stays open in ``signoff/pending``.
+       of 427 was over, the last flop of a scan chain (43.7 ps against
+       42.1 ps). Closed by the third routed block (commit 68573f5,
+       ``runs/route_third.rst``), whose chain ends come from ungated leaves
+       near the port registers' mean: no register over, worst 21.6 ps.
    * - R15
      - Two refinements can move a vector of +2047 outside 12 bits.
      - Candidate vectors are clamped to the 12-bit range and to the window.
