@@ -188,14 +188,15 @@ base-signoff: $(BUILD)/final/final.gds
 	exit $$status
 
 # The ECO revision's sign-off, and the own checks of its layout
-ECO_CHECKS := check-clocks check-cells scan-sim eco-ready
+ECO_CHECK_ENV := $(ECO_ENV) OPENROAD=$(OPENROAD) ODB=$(ECO_BUILD)/final/final.odb
 
 eco-signoff: $(ECO_BUILD)/final/final.gds
 	@status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j $(THREADS) --out build/signoff/eco || status=1; \
-	for check in $(ECO_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check BUILD=$(ECO_BUILD) ODB=$(ECO_BUILD)/final/final.odb || { echo "eco-signoff: $$check failed"; status=1; }; \
-	done; \
+	$(ECO_CHECK_ENV) $(OPENROAD) -no_init -exit scripts/check_clocks.tcl || { echo "eco-signoff: check-clocks failed"; status=1; }; \
+	$(ECO_CHECK_ENV) $(OPENROAD) -no_init -exit scripts/check_cells.tcl || { echo "eco-signoff: check-cells failed"; status=1; }; \
+	$(ECO_CHECK_ENV) sh scripts/scan_sim.sh || { echo "eco-signoff: scan-sim failed"; status=1; }; \
+	$(ECO_CHECK_ENV) $(OPENROAD) -no_init -exit scripts/eco_ready.tcl || { echo "eco-signoff: eco-ready failed"; status=1; }; \
 	exit $$status
 
 # ECO revision: the patched RTL is synthesized and its changed cones are rebuilt in the
@@ -215,9 +216,16 @@ eco-cases:
 $(ECO_BUILD)/synth/sources.key: FORCE
 	$(call stage_key,$(SYNTH_INPUTS) $(wildcard tb/*.sv tests/cases/*) design.json eco/rtl.patch eco/tb.patch eco/apply.sh)
 
+# Synthesize the patched copy through the flow scripts, as the base is
+ECO_ORFS := $(MAKE) --no-print-directory $(ORFS_ARGS) WORK_HOME=$(CURDIR)/$(ECO_BUILD)/orfs RTL_DIR=$(CURDIR)/$(ECO_SRC)/rtl
+ECO_ORFS_RESULTS := $(ECO_BUILD)/orfs/results/asap7/$(DESIGN)/base
+
 $(ECO_BUILD)/synth/1_synth.v: $(ECO_BUILD)/synth/sources.key
 	sh eco/apply.sh $(ECO_SRC)
-	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL_DIR=$(CURDIR)/$(ECO_SRC)/rtl
+	$(ECO_ORFS) clean_synth
+	$(ECO_ORFS) $(CURDIR)/$(ECO_ORFS_RESULTS)/1_2_yosys.v
+	cp $(ECO_ORFS_RESULTS)/1_2_yosys.v $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 eco-synth: $(ECO_BUILD)/synth/1_synth.v
 
