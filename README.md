@@ -76,36 +76,44 @@ this page.
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-checks of the function (lock, design, bench, coverage, mutants), the step
-turnaround and the reset simulation, the flow through global placement with
-its own floorplan and scan check, `signoff run --early` on the placed
-database, and the scan shift simulation on it.
+checks of the function (lock, design, bench, coverage, mutants), the cycle
+trace comparison, the step turnaround and the reset simulation, the flow
+through global placement with its own floorplan and scan check,
+`signoff run --early` on the placed database, and the scan shift simulation
+on it.
 
-`make signoff` builds the block from synthesis to GDS, runs every check of
-`signoff run`, and then the project's own checks of the layout. It fails if
-any of them fails. Its stages took about two and a half hours on eight threads, run one by one.
+`make signoff` builds the base from synthesis to GDS, runs every check of
+`signoff run` on it and then the project's own checks of the layout, and
+then does the same for the ECO revision on the base's final database. It
+fails if any of them fails. The base alone took 94 minutes on eight threads
+from an empty build folder (`runs/route_third.rst`).
 
 | Command | What it does |
 |---|---|
 | `make ci` | The continuous integration run |
 | `make synth` | Synthesis through the flow scripts at the slow corner |
 | `make floorplan` | Scan swap, floorplan, pins and power grid |
+| `make sources` | Writes the supply feed points at the bumps, `signoff/rusizi_bpr.sources.toml`, from the power grid |
 | `make place` | Placement, scan stitch, tie cells, repair and timing at the slow corner |
-| `make cts` | Clock trees, chain reorder by clock leaf, the SRAM clock branch, slew repair, and setup and hold repair with the tree |
+| `make cts` | Clock trees, the SRAM clock branch, slew repair, chain reorder by clock leaf and arrival, and setup and hold repair with the tree |
 | `make grt` | Global route on M2 to M7 and repair on its parasitics |
 | `make route` | Fill and detailed route |
 | `make finish` | Timing on extracted parasitics, repair and reroute where a miss remains, and the final database, DEF and netlist |
 | `make gds` | The GDS, streamed with KLayout |
-| `make views` | Hand-off views in `build/rusizi_bpr/views`: GDS, LEF abstract, Liberty and SPEF for each corner (one session each), netlist and SDC |
-| `make signoff` | The whole sign-off and the own checks, on a build from scratch |
+| `make eco` | The ECO revision: patched sources, synthesis, its cones rebuilt in the base's final database, incremental route, GDS |
+| `make views` | Hand-off views of both revisions in `build/*/views`: GDS, LEF abstract, Liberty and SPEF for SS, TT and FF (one session each), netlist and SDC |
+| `make signoff` | The whole sign-off and the own checks of both revisions (`base-signoff`, `eco-signoff`) |
+| `make eco-bench` | The ECO testbench on every bench run and the tie cases |
+| `make trace-check` | The testbench's cycle trace of every run against the digests in `tests/cases`; `make trace-digests` writes them |
 | `make turnaround` | The step turnaround on the RTL, failing above 18 cycles |
 | `make scan-sim` | A scan shift through all nine chains on the netlist of `ODB` (by default the placed database) |
 | `make reset-sim` | A four-state simulation (Icarus) of the RTL through both resets, failing where a control output is unknown, or high while its domain is in reset |
-| `make check-clocks` | Clock-path slew at every clock-tree pin (at most 60 ps), insertion, skew and the SRAM lead in each mode and corner, the SRAM clock drivers and the winner leaf's room for five sinks, on the final database or `ODB` |
+| `make check-clocks` | Clock-path slew at every clock-tree pin (at most 60 ps), insertion, skew, registers by clock gate, port registers by interface and the SRAM lead in each mode and corner, the SRAM clock drivers and the winner leaf's room for five sinks, on the final database or `ODB` |
 | `make check-cells` | SLVT share (at most 32%), utilization, core area and outline (1.3:1 within 1%) of the final database or `ODB` |
+| `make eco-ready` | Compare-and-select slack at SS (at least 126 ps), free sites beside the compare, the winner leaves with five more sinks and the scan order there, on the final database or `ODB` |
 | `make picture` | The small layout picture in `runs/` |
-| `python3 model/make_cases.py` | Writes the test cases in `tests/cases` from the reference model |
-| `signoff run signoff/rusizi_bpr.toml` | Every sign-off check; `-D build=DIR` judges another build |
+| `python3 model/make_cases.py` | Writes the test cases in `tests/cases` from the reference model; `model/make_eco_cases.py` writes the ECO's tie cases and results |
+| `signoff run signoff/rusizi_bpr.toml` | Every sign-off check of the base; `-D build=DIR` judges another build; `signoff/rusizi_bpr_eco.toml` judges the ECO revision |
 
 Point `build/` at a scratch folder if you want the build outside the
 checkout. Every result can be rebuilt from the committed files.
