@@ -126,11 +126,29 @@ $(BUILD)/route/routed.odb: $(BUILD)/route/inputs.key
 
 finish: $(BUILD)/final/final.odb
 
-$(BUILD)/final/inputs.key: $(BUILD)/route/routed.odb FORCE
+$(BUILD)/finish/inputs.key: $(BUILD)/route/routed.odb FORCE
 	$(call stage_key,$(FINISH_INPUTS))
 
-$(BUILD)/final/final.odb: $(BUILD)/final/inputs.key
+$(BUILD)/finish/final.odb: $(BUILD)/finish/inputs.key
 	$(call run_stage,flow/finish.tcl,finish)
+
+# Split the clock wires that the post-route reroute left over the slew target, and route
+# them incrementally; where none is, the finished database is the final one
+FIX_INPUTS := $(BUILD)/finish/inputs.key $(COMMON_TCL) flow/clock_fix.tcl flow/eco_route.tcl flow/eco_finish.tcl
+FIX_ENV := SOURCE_DIR=$(BUILD)/finish ROUTE_DIR=$(BUILD)/fix FINAL_DIR=$(BUILD)/final OPENROAD=$(OPENROAD) $(STAGE_ENV)
+
+$(BUILD)/final/inputs.key: $(BUILD)/finish/final.odb FORCE
+	$(call stage_key,$(FIX_INPUTS))
+
+$(BUILD)/final/final.odb: $(BUILD)/final/inputs.key
+	mkdir -p $(BUILD)/logs $(BUILD)/final
+	$(FIX_ENV) $(OPENROAD) -no_init -exit flow/clock_fix.tcl 2>&1 | tee $(BUILD)/logs/clock_fix.log
+	if [ -f $(BUILD)/fix/unchanged ]; then \
+	  cp $(BUILD)/finish/final.odb $(BUILD)/finish/final.def $(BUILD)/finish/final.v $(BUILD)/finish/final.spef $(BUILD)/final/; \
+	else \
+	  $(FIX_ENV) $(OPENROAD) -no_init -exit flow/eco_route.tcl 2>&1 | tee $(BUILD)/logs/clock_fix_route.log && \
+	  $(FIX_ENV) $(OPENROAD) -no_init -exit flow/eco_finish.tcl 2>&1 | tee $(BUILD)/logs/clock_fix_finish.log; \
+	fi
 
 # Stream out, with the technology's layer table made to find the LEFs from the DEF's folder
 LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \

@@ -158,8 +158,16 @@ if {[llength $new_insts]} {
   }
 }
 global_route -end_incremental
+
+# Leave a database to route only where something changed
+file delete -force $dir/unchanged
+if {![llength $new_insts]} {
+  close [open $dir/unchanged w]
+  puts "clock_fix: no clock wire over $target ps, the finished database stands"
+  exit 0
+}
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
 write_db $dir/placed.odb
-puts "clock_fix: [llength $new_insts] repeaters, [llength $changed_nets] nets to route again"
+puts "clock_fix: [expr {[llength $new_insts] - [llength $moved_insts]}] repeaters added, [llength $moved_insts] drivers resized, [llength $changed_nets] nets to route again"

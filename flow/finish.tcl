@@ -7,7 +7,7 @@ set ::clock_tree_built 1
 read_sdc constraints/${design}_func.sdc
 keep_compare_margin
 source $platform/setRC.tcl
-file mkdir $build/final $build/reports
+file mkdir $build/finish $build/reports
 set_routing_layers -signal M2-M7 -clock M5-M6
 
 # Time the routed block on extracted parasitics, as sign-off does. The extraction is read
@@ -19,7 +19,7 @@ proc extract {spef} {
   read_spef -corner slow $spef
   read_spef -corner fast $spef
 }
-extract $build/final/routed.spef
+extract $build/finish/routed.spef
 report_wns -max
 report_tns -max
 report_wns -min
@@ -56,12 +56,12 @@ if {$repaired} {
 }
 
 # Write the database before extraction, which drops the router's patches
-write_db $build/final/final.odb
-write_def $build/final/final.def
-write_verilog $build/final/final.v
+write_db $build/finish/final.odb
+write_def $build/finish/final.def
+write_verilog $build/finish/final.v
 
 # Report timing on extracted parasitics at both corners
-extract $build/final/final.spef
+extract $build/finish/final.spef
 report_checks -corner slow -path_delay max -group_path_count 10 -fields {slew cap fanout} \
   -format full_clock_expanded > $build/reports/final_setup.rpt
 report_checks -corner fast -path_delay min -group_path_count 10 -fields {slew cap fanout} \
