@@ -25,3 +25,5 @@ ir_grid,pdn,,,,,,,"grid variants on the second block judged by the ir check: VDD
 eco_first,eco,179.6,0,4.7,0,0,29924,"ECO stage on the second block (9d5310b): 113 cells added, 43 removed, 166 nets rerouted in two rounds; compare slack 104.2 -> 179.6 ps (runs/eco_first.rst)"
 route_third,signoff,5.9,0,-0.8,0,0,29790,"68573f5, make signoff from an empty build in 94 min: FAIL on 23/54 slew pins and one 0.8 ps hold miss; IR 1.05%/0.81%, port skew 21.6 ps (runs/route_third.rst)"
 route_fourth,signoff,22.2,0,3.9,0,0,29917,"47468a0 then 1511968 (resumed after an OOM kill at route): SIGNOFF PASS, 29 passed; IR 1.05%/0.86%, port skew 30.1 ps, compare slack 289.8 ps; check-clocks fails, 65.7 ps on 3 clock pins (runs/route_fourth.rst)"
+clock_fix,signoff,15.2,0,1.9,0,0,29909,"flow/clock_fix.tcl by hand on the fourth block (a4f9075): SIGNOFF PASS, 28 passed, --record; clock slew 54.8 ps; all own checks pass (runs/clock_fix.rst)"
+eco_second,signoff,22.2,0,3.9,0,0,29924,"make eco on the fourth block before the clock fix (9931a8e): 29 passed, record missing; 113 added, 0 moved, 245 nets rerouted; compare 165.8 ps (runs/eco_second.rst)"

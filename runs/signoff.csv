@@ -2,16 +2,16 @@ name,figure,value
 rusizi_bpr,bench_block_cycles,4786
 rusizi_bpr,bench_samples_per_cycle,8
 rusizi_bpr,block_cycles_share,0.9572
-rusizi_bpr,cell_area_um2,11095.1
+rusizi_bpr,cell_area_um2,11086.9
 rusizi_bpr,core_area_um2,52290.3
 rusizi_bpr,die_area_um2,54302.3
 rusizi_bpr,excepted_endpoints,168
 rusizi_bpr,exceptions,14
-rusizi_bpr,hold_slack_ns,0.004713
+rusizi_bpr,hold_slack_ns,0.001907
 rusizi_bpr,max_delays_ns,10.842
 rusizi_bpr,period_ns,0.842
-rusizi_bpr,power_mw,120.232
-rusizi_bpr,setup_slack_ns,0.021981
+rusizi_bpr,power_mw,120.318
+rusizi_bpr,setup_slack_ns,0.015205
 rusizi_bpr,synth_cells,77258
 rusizi_bpr,timed_endpoints,46590
-rusizi_bpr,wire_length_um,702062
+rusizi_bpr,wire_length_um,702841
