@@ -9,11 +9,11 @@ one set of ports. What each port does is specified in *Rusizi-BPR interface*,
 and the floorplan and clocking in *Rusizi-BPR implementation plan*.
 
 Each figure below names its commit and the run record in ``runs/`` that holds
-it. Most come from the final database of flow commit 9a78d15 and its whole
-sign-off run, which ended SIGNOFF OPEN on the VDD drop and on the skew of one
-port register, so the block is not signed off. Since that run the supply
-straps have been widened and the scan chain ends are chosen by clock arrival
-(commits c5068a3 and 68573f5). Figures that rest on the SRAMs' typical-only
+it. The timing, clock, power and drop figures come from the fourth routed
+block after the post-route clock fix, which passes sign-off and every own
+check (commit a4f9075). The outline, the pins and the scan chains come from
+the final database of 9a78d15; the floorplan, pins and chains have not
+changed since. Figures that rest on the SRAMs' typical-only
 view are marked as estimates.
 
 Outline and pins
@@ -97,10 +97,10 @@ budget and each input path adds to its hold risk.
 ============================================ ========================= ========================= =================================
 Figure                                       SS                        FF                        Source
 ============================================ ========================= ========================= =================================
-Register insertion, min / mean / max (late)  391.9 / 416.5 / 491.7 ps  224.3 / 246.3 / 282.7 ps  9a78d15, ``runs/own_checks.rst``
-Register skew                                99.9 ps                   58.5 ps                   9a78d15, ``runs/own_checks.rst``
-Mean in the sign-off's port skew check       386.8 ps                  not recorded              9a78d15, ``runs/route_second.rst``
-SRAM branch lead (estimate)                  94.7 ps                   49.1 ps                   9a78d15, ``runs/own_checks.rst``
+Register insertion, min / mean / max (late)  361.4 / 410.1 / 464.1 ps  218.0 / 243.9 / 279.8 ps  a4f9075, ``runs/clock_fix.rst``
+Register skew                                102.6 ps                  61.8 ps                   a4f9075, ``runs/clock_fix.rst``
+Mean in the sign-off's port skew check       380.9 ps                  236.1 ps                  a4f9075, ``runs/clock_fix.rst``
+SRAM branch lead (estimate)                  86.6 ps                   46.6 ps                   a4f9075, ``runs/clock_fix.rst``
 Register insertion after the clock tree      401.0 to 475.0 ps         not recorded              aab738e, ``runs/cts_second.rst``
 ============================================ ========================= ========================= =================================
 
@@ -185,10 +185,11 @@ The budgets are set in ``constraints/rusizi_bpr_func.sdc`` and
 842 - 340 - 25 = 477 ps for its buffer, wire and setup, and a job or result
 input keeps 397 ps (*Rusizi-BPR implementation plan*, section "Floorplan").
 Sign-off holds each register on a port path within 42.1 ps (5% of the
-period) of the mean arrival. At 9a78d15 one of 427, the last flop of a scan
-chain on a late gated leaf, was 43.7 ps off at SS (``runs/route_second.rst``).
-The flow now takes chain ends from ungated leaves near the mean, which no
-whole run has measured yet.
+period) of the mean arrival. The flow takes the chain ends from ungated
+leaves near the mean, and after the clock fix the furthest port register is
+30.7 ps off at SS and 22.5 ps at FF (``runs/clock_fix.rst``); by interface at
+SS the fill registers lie within +23.7 ps, the job and result registers
+within -30.4 ps and the scan chain ends within +14.0 ps of the mean.
 
 Supply and bumps
 ----------------
@@ -227,21 +228,14 @@ on the final netlist, plus 3 mW for each SRAM.
 =================================== ================================== ==================================
 Figure                              Value                              Source
 =================================== ================================== ==================================
-Power at the workload (estimate)    120.23 mW                          9a78d15, ``runs/route_second.rst``
-Static drop, VDD (estimate)         2.08% (14.6 mV at ``u_pred_l1``)   9a78d15, ``runs/route_second.rst``
-Static drop, VSS (estimate)         1.34%                              9a78d15, ``runs/route_second.rst``
+Power at the workload (estimate)    120.30 mW                          47468a0, ``runs/route_fourth.rst``
+Static drop, VDD (estimate)         1.05% (7.38 mV at ``u_pred_l1``)   47468a0, ``runs/route_fourth.rst``
+Static drop, VSS (estimate)         0.86% (6.03 mV)                    47468a0, ``runs/route_fourth.rst``
 =================================== ================================== ==================================
 
-These figures were measured on the older grid, whose M8 and M9 straps repeated
-every 12.5 um for each rail. There the VDD drop exceeded the 2% limit at the
-east SRAM stack, 26 um east of the last VDD bump column.
-
-.. note::
-
-   Figures to be replaced. The M8 and M9 straps have since been moved to a
-   6.25 um pitch (commit c5068a3). The whole run that measures power and
-   static drop on that grid is in progress, and its figures will replace the
-   three above.
+On the older grid, whose M8 and M9 straps repeated every 12.5 um, VDD dropped
+2.08% at the east SRAM stack, 26 um east of the last VDD bump column
+(``runs/ir_grid.rst``).
 
 Scan
 ----
@@ -314,9 +308,10 @@ at all corners, to 240 ps clock-to-output and 55 ps setup and hold
 (*Rusizi-BPR implementation plan*, section "Memories"). Slacks on paths to and
 from the SRAMs, the SRAM branch lead, the power and the static drop are
 therefore estimates. No port arc of the Liberty views passes through an SRAM,
-but the block's internal slacks do. At 9a78d15 sign-off gave +22.0 ps of setup
-slack and +4.7 ps of hold slack over both modes and all corners (estimates),
-with no marker in routing, DRC or LVS (``runs/route_second.rst``).
+but the block's internal slacks do. After the clock fix sign-off gives
++15.2 ps of setup slack and +1.9 ps of hold slack over both modes and all
+corners (estimates), with no marker in routing, DRC or LVS
+(``runs/clock_fix.rst``).
 
 ECO revision
 ------------
@@ -343,11 +338,10 @@ The ECO revision is signed off with ``signoff/rusizi_bpr_eco.toml``. It has
 the base's limits, a ``[frozen]`` table (ports, pins, pin order, outline,
 clock tree, placement, and V7 to M9) and a goal of at most 400 cells added or
 moved. The new flops lengthen the chains that hold the winner registers
-(chains 1, 2 and 3 on the 9a78d15 database, ``runs/eco_ready.rst``), so take
+(on the fourth block chains 1 and 2 grew to 1,249 and 1,253 flops), so take
 the ECO revision's chain lengths from its netlist
-(``make scan-sim ODB=build/rusizi_bpr_eco/final/final.odb``). On the base's
-final database of 9a78d15 the compare path kept 104.2 ps of setup slack at SS,
-short of the 126.3 ps reserved for the tie-break
-(*Rusizi-BPR implementation plan*, section "ECO readiness", and
-``runs/eco_ready.rst``). No run of the ECO revision is recorded yet, so these
-notes give no figure for it.
+(``make scan-sim ODB=build/rusizi_bpr_eco/final/final.odb``). On the fourth
+block the ECO added 113 cells, moved none and removed 43, and the compare
+path kept 165.8 ps of setup slack at SS against the base's 289.8 ps
+(``runs/eco_second.rst``). That run was made before the base's clock fix and
+is to be made again on the fixed base.

@@ -17,48 +17,64 @@ ring on its own 100 MHz clock.
 Each figure names the commit and the run record in `runs/` that holds the
 report lines. The SRAM paths and the power rest on the SRAMs' typical-only
 view (derated by 10% in timing), so those figures are estimates. Sign-off
-figures are from `signoff run` on extracted parasitics.
+figures are from `signoff run` on extracted parasitics. The base column is
+the fourth routed block after the post-route clock fix (`runs/clock_fix.rst`),
+the ECO column the ECO revision on the fourth block before that fix
+(`runs/eco_second.rst`).
 
-| Target | Specification | Measured | Commit, run |
-|---|---|---|---|
-| Samples per cycle | 16 or 8, whichever is nearer 50,000 cells | 8 | e586388, `runs/sizing.rst` |
-| Cells at first synthesis | 50,000 planned, at most 100,000 | 75,718 at S = 8 (113,033 at S = 16) | e586388, `runs/sizing.rst` |
-| Cycles per block, pass cap 4 | at most 5,000 at S = 8 | 4,786 | 637740d, testbench workload run |
-| Step turnaround | at most 18 cycles | 16 (1 at a pass boundary) | 637740d, `make turnaround` in CI |
-| Core clock, SS, `func` (estimate) | 842 ps | setup slack +22.0 ps | 9a78d15, `runs/route_second.rst` |
-| Hold, SS and FF, both modes (estimate) | 0 or better | hold slack +4.7 ps | 9a78d15, `runs/route_second.rst` |
-| Clock-path slew, every tree pin | at most 60 ps at every corner and mode | worst 54.6 ps at SS and 49.1 ps at FF, in both modes | 9a78d15, `make check-clocks`, `runs/own_checks.rst` |
-| Port skew | within 42.1 ps of the port registers' mean | 43.7 ps at SS on 1 of 427 registers (open) | 9a78d15, `runs/route_second.rst` |
-| Static IR drop (estimate) | at most 2% per rail, 3 mW per SRAM | VDD 2.08% (open), VSS 1.34% | 9a78d15, `runs/route_second.rst` |
-| DRC, LVS, routing | clean | no marker from the router, DRC or LVS | 9a78d15, `runs/route_second.rst` |
-| Compare and select slack (estimate) | at least 126 ps (15%) | 243.4 ps at placement | 805d290, `runs/place_s8_abc_area.rst` |
-| SLVT share | at most 32% of cells | 18.9% of 83,751 cells | 9a78d15, `make check-cells` |
-| Utilization at the floorplan | 56% | 55.9% | 1dc5443, `make floorplan` |
-| Outline | 1.3:1, long side vertical | die 204.39 x 265.68 um (ratio 1.300) | 9a78d15, `make check-cells` |
+| Target | Specification | Base `rusizi_bpr` | ECO `rusizi_bpr_eco` | Commit, run |
+|---|---|---|---|---|
+| Samples per cycle | 16 or 8, whichever is nearer the planned size | 8 | 8 | e586388, `runs/sizing.rst` |
+| Cells at synthesis, S = 8 | about 77,000 planned, at most 100,000 | 77,270 flat (95,025 by module) | 76,412 | a0fe8bc, `runs/synth_modules.rst`; 9931a8e, `runs/eco_second.rst` |
+| Cycles per block, pass cap 4 | at most 5,000 at S = 8 | 4,786 | 4,786 | a4f9075, `runs/clock_fix.rst` (sign-off bench) |
+| Step turnaround | at most 18 cycles | 16 (1 at a pass boundary) | not run | a4f9075, `make turnaround` |
+| Core clock, SS, `func` (estimate) | 842 ps | setup slack +15.2 ps, TNS 0 | +22.2 ps, TNS 0 | a4f9075, `runs/clock_fix.rst`; `runs/eco_second.rst` |
+| Hold, SS, TT and FF, both modes (estimate) | 0 or better | +17.0, +12.0, +1.9 ps | +20.1, +15.2, +3.9 ps | as above |
+| Clock-path slew, every tree pin | at most 60 ps, every corner and mode | 54.8 ps SS, 43.7 ps FF | 65.7 ps SS (open, base tree before the fix) | as above, `make check-clocks` |
+| Port skew | within 42.1 ps of the port registers' mean | 30.7 ps SS, 22.5 ps FF | 29.8 ps SS | as above |
+| Register skew (check-clocks) | none set | 102.6 ps SS, 61.8 ps FF | 105.8 ps SS | as above |
+| Static IR drop (estimate) | at most 2% per rail, 3 mW per SRAM | VDD 1.05%, VSS 0.69% | VDD 1.05%, VSS 0.86% | as above; `runs/ir_grid.rst` |
+| Power at the workload (estimate) | none set | 120.32 mW | 120.30 mW | as above |
+| DRC, LVS, routing | clean | no marker | no marker | as above |
+| Compare and select slack, SS | at least 126 ps (15%) | 282.8 ps | 165.8 ps | as above, `make eco-ready` |
+| ECO size | at most 400 cells added or moved | - | 113 added, 0 moved, 43 removed | 9931a8e, `runs/eco_second.rst` |
+| SLVT share | at most 32% of cells | 19.0% of 83,609 cells | 19.0% | as above, `make check-cells` |
+| Utilization | 56% at the floorplan | 55.9% at the floorplan, 57.2% routed | 57.2% | 1dc5443; a4f9075 |
+| Outline | 1.3:1, long side vertical, fixed at RTL freeze | die 204.39 x 265.68 um (ratio 1.300) | the same | a4f9075, sign-off goal `die_area_um2` |
 
 The run table `runs/runs.csv` lists every run that decided something, with
 its stage, slack, hold, overflow, DRC markers and area, and
-`runs/signoff.csv` holds the figures of the last whole sign-off run.
+`runs/signoff.csv` holds the figures of the last whole sign-off run of each
+revision.
 
 ## Status
 
-The block is not signed off. The last whole run of `signoff run` gave
-SIGNOFF OPEN: every check passed but those listed in `signoff/pending`,
-each with its figure and cause. Two checks are open. The static drop on VDD is 2.08% against
-2%, at the east SRAM stack, which sits 26 um east of the last VDD bump
-column; a denser M8 and M9 grid needs a new pass from the power grid. The
-port skew of one register of 427, the last flop of a scan chain on a late
-gated leaf, is 43.7 ps against 42.1 ps, because the chain reorder picks the
-chain ends by location, not by clock latency. The clock-tree wire above the
-leaves runs on M5 and M6, while the leaf nets, each within 40 um, use M2
-and M3 (`runs/route_second.rst`).
+The base is signed off on its fourth routed block after the post-route clock
+fix: `signoff run` gives SIGNOFF PASS (commit a4f9075, `runs/clock_fix.rst`),
+`signoff/pending` is empty, and every own check passes on that database.
+That result did not come from one `make signoff` in a clean checkout. The
+first command was killed by the kernel's out-of-memory killer in detailed
+route, the second resumed there with the post-route repair's margins of
+1511968, and the clock fix, since made a stage of `make finish`, was run by
+hand on its final database (`runs/route_fourth.rst`). Setup and hold slack
+are smaller than on the second block (+15.2 against +22.0 ps, +1.9 against
++4.7 ps).
+
+The ECO revision passes every check of its own configuration, the frozen
+database and the 400-instance goal included, on the fourth block before the
+clock fix (`runs/eco_second.rst`). It inherits that block's clock tree, whose
+three clock pins over 60 ps the fix addressed later, so it must be run again
+on the fixed base before it is signed off. Release 1.0 is not made.
 
 RTL freeze is declared at commit 4e92443, the last change to `rtl/`. After
 the freeze an RTL change needs a reason from a report, a review or a failing
 test, keeps every register, is proved equivalent to the revision before it,
-and leaves the testbench's cycle trace unchanged, and each one is recorded
-in `runs/`. The outline, a die of 204.39 x 265.68 um, is fixed from the
-freeze on.
+and leaves the testbench's cycle trace unchanged (`make trace-check` in CI).
+Every loop restructuring and RTL change up to the freeze is recorded with its
+proof in `runs/restructuring.rst`; the control replication kept neither
+every register nor a proof. The ECO revision's change stands as a patch in
+`eco/`. The outline, a die of 204.39 x 265.68 um, is fixed from the freeze
+on and is a goal of the locked limits.
 
 The block is flat, so flat timing across a hierarchy has nothing to judge.
 Two mutants survive, both reset values whose effect no port can show
