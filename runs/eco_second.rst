@@ -10,8 +10,9 @@ minutes, 17 GB, no pin without access this time), extraction and GDS.
 
 ``signoff run signoff/rusizi_bpr_eco.toml`` (commit 75f97de, with the
 frozen exceptions of this run) gave 29 checks passed and failed only
-``record``, as ``runs/signoff.csv`` had no row for the revision yet; the run
-with ``--record`` follows in the commit that adds the row::
+``record``, as ``runs/signoff.csv`` had no row for the revision yet. The run
+with ``--record`` (commit 91b4878) gave
+``SIGNOFF PASS rusizi_bpr_eco: 29 passed`` and wrote the row::
 
    PASS  frozen       11 of 11 items passed
    PASS  equiv        6 of 6 items passed

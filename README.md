@@ -60,9 +60,9 @@ hand on its final database (`runs/route_fourth.rst`). Setup and hold slack
 are smaller than on the second block (+15.2 against +22.0 ps, +1.9 against
 +4.7 ps).
 
-The ECO revision passes every check of its own configuration, the frozen
+The ECO revision gives SIGNOFF PASS with its own configuration, the frozen
 database and the 400-instance goal included, on the fourth block before the
-clock fix (`runs/eco_second.rst`). It inherits that block's clock tree, whose
+clock fix (`runs/eco_second.rst`, recorded in `runs/signoff.csv`). It inherits that block's clock tree, whose
 three clock pins over 60 ps the fix addressed later, so it must be run again
 on the fixed base before it is signed off. Release 1.0 is not made.
 
