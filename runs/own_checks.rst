@@ -416,3 +416,60 @@ read under ``result_valid``. Icarus takes the else branch of an ``if`` whose
 condition is unknown, so an unknown that reaches an output only through
 such a branch goes unseen here. The run covers the start from power-up
 with both resets together, not a reset of one domain alone.
+
+Cycle trace comparison
+----------------------
+
+``scripts/trace_digest.py --check`` (``make trace-check``, in CI) builds the
+testbench under Verilator, runs the ten runs of ``design.json`` with
+``+trace`` and compares the sha256 of each trace with
+``tests/cases/trace_digests.txt``. It was run on a copy of ``rtl/`` in which
+``bpr_seq`` loads each result one transfer edge later (a register
+``done_wait_q`` ahead of ``result_load``, with ready still respected). The
+testbench alone passes that copy, with 4,788 cycles per block in place of
+4,786; the comparison fails every run::
+
+   trace_digest: test=workload: 1694 transfers, 1.9 s, FAIL, digest differs (recorded c89221c4f535e32a, now 31c86eeea22ccde4)
+   ...
+   trace_digest: FAIL, 10 of 10 runs failed: test=workload test=directed ... test=phase (35 s)
+
+A digest file with a run left out, a malformed line, a missing header or a
+run that ``design.json`` does not name fails before the build, and a
+testbench without the trace, or a run cut at its time limit, fails each run
+(``FAIL, the trace is empty``, ``FAIL, time-out after 1 s``). The RTL of the
+freeze (4e92443) and the testbench built by sign-off give the committed
+digests.
+
+ECO testbench and patches
+-------------------------
+
+``eco/run_bench.sh`` (``make eco-bench``) applies ``eco/rtl.patch`` and
+``eco/tb.patch`` to a copy and runs the ECO testbench on every run and the
+tie cases: 10 of 10 pass. With only the testbench patch applied, that is
+the base RTL under the ECO testbench, the directed run fails::
+
+   BENCH FAIL: 10 errors
+   job 33 (eco_ties:0) result mismatch: expected mv0 (-2,433) mv1 (-293,42) cost 262143, got mv0 (-6,429) ...
+
+``eco/apply.sh`` fails on a patch applied twice ("Reversed (or previously
+applied) patch detected"), on a changed testbench line ("Hunk #4 FAILED at
+1034") and on a destination folder that it did not fill.
+
+ECO readiness
+-------------
+
+``scripts/eco_ready.tcl`` (``make eco-ready``) failed on the second routed
+block, whose compare path had 104.2 ps against 126.3 ps, and on a copy whose
+neighbourhood of the compare was filled with tap cells (``FAIL room/cells: 0
+flops and 0 gates fit``), and on a placed database without parasitics
+(``runs/eco_ready.rst``). It passes on the fourth block after the clock fix
+(282.8 ps) and on the ECO revision (165.8 ps).
+
+Power feed points
+-----------------
+
+``scripts/power_sources.tcl`` (``make sources``) wrote the committed file
+unchanged on the second block's grid, and on a first try with the VSS
+columns at x = 36.16 um, off every VSS strap of the new grid, it stopped::
+
+   Error: power_sources.tcl, 78 power_sources: the VSS bump at (36.16, 25.00) is not centred on an M9 strap of its net
