@@ -54,3 +54,12 @@ from +3.9 to +1.9 ps, both still met. The second block's +22.0 ps and
 +4.7 ps are therefore not kept with their margin. The wire buffers that the
 repairs put on clock nets are the cause upstream; keeping ``repair_design``
 off clock nets after the tree is the fix to try next.
+
+Views
+-----
+
+``flow/views.tcl`` wrote the hand-off views of the fixed database by hand,
+one OpenROAD session a corner, as ``make base-views`` runs it: the LEF
+abstract, Liberty and SPEF for SS, TT and FF (``wns max 0.00`` and
+``wns min 0.00`` in each session on the views' own SDC). ``make views`` itself
+was not run, and no view of the ECO revision was written.
