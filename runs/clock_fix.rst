@@ -5,7 +5,14 @@ Post-route clock fix on the fourth block
 calls, on the fourth block's final database (``runs/route_fourth.rst``), as
 the stage that ``make finish`` now ends with (commit a4f9075). The result was
 streamed to GDS and judged by ``signoff run --record`` and every own check.
-``make finish`` has not yet run this stage itself from a clean build.
+
+``make finish`` of commit ebaf564 then ran in the fourth block's checkout.
+It repeated the post-route stage (its outputs had moved to the finish
+folder) and the clock fix, which took the same five nets and the same
+places, routed in one round on eight threads, and reported no setup or hold
+miss; ``make check-clocks`` in mode ``func`` gave the same 54.8 ps at SS and
+43.7 ps at FF. The stage took 47.6 minutes. Sign-off was not run on that
+database.
 
 What it did
 -----------
