@@ -18,15 +18,16 @@ OPENROAD ?= openroad
 SIGNOFF ?= signoff
 PYTHON_EXE ?= python3
 
-.PHONY: all synth synth-modules floorplan sources place cts grt route finish gds views signoff base-signoff eco-signoff check-floorplan check-clocks check-cells eco-ready early function turnaround scan-sim reset-sim trace-digests trace-check eco eco-src eco-bench base-views eco-views eco-cases eco-synth ci picture clean FORCE
+.PHONY: all release synth synth-modules floorplan sources place cts grt route finish gds views signoff base-signoff eco-signoff check-floorplan check-clocks check-cells eco-ready early function turnaround scan-sim reset-sim trace-digests trace-check eco eco-src eco-bench base-views eco-views eco-cases eco-synth ci picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
 
-# Record a stage's inputs by content: the key changes only when one of them does
+# Record a stage's inputs by content: the key changes only when one of them does. Paths
+# are keyed relative to the checkout, so a checkout at another place keeps its keys.
 define stage_key
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@{ sha256sum $(1) | sed 's| $(CURDIR)/| |'; echo '$(2)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 endef
 
@@ -43,7 +44,7 @@ SYNTH_INPUTS := $(VERILOG_FILES) flow/config.mk
 synth: $(BUILD)/synth/1_synth.v
 
 $(BUILD)/synth/inputs.key: FORCE
-	$(call stage_key,$(SYNTH_INPUTS),$(DONT_USE) $(VERILOG_FILES))
+	$(call stage_key,$(SYNTH_INPUTS),$(DONT_USE) $(patsubst $(CURDIR)/%,%,$(VERILOG_FILES)))
 
 # Only the netlist is taken from the stock flow, which reads no SDC on the way
 $(BUILD)/synth/1_synth.v: $(BUILD)/synth/inputs.key
@@ -192,14 +193,20 @@ eco-views: $(ECO_BUILD)/final/final.gds
 	$(call views_of,$(ECO_BUILD))
 
 # Sign-off of the routed block: the command's checks, then the own checks of the layout.
-# Every check runs, and the target fails if any of them does.
+# Every check runs, and the target fails if any of them does. The command runs with the
+# release bars (nothing may be open) and writes its figures to runs/signoff.csv.
 OWN_CHECKS := check-clocks check-cells scan-sim reset-sim turnaround eco-ready
+SIGNOFF_FLAGS := --release --record
 
 signoff: base-signoff eco-signoff
 
+# Release: both revisions signed off with the release bars, then their hand-off views
+release: signoff
+	$(MAKE) --no-print-directory views
+
 base-signoff: $(BUILD)/final/final.gds
 	@status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/full || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/full || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check ODB=$(BUILD)/final/final.odb || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
@@ -210,7 +217,7 @@ ECO_CHECK_ENV := $(ECO_ENV) OPENROAD=$(OPENROAD) ODB=$(ECO_BUILD)/final/final.od
 
 eco-signoff: $(ECO_BUILD)/final/final.gds
 	@status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j $(THREADS) --out build/signoff/eco || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/eco || status=1; \
 	$(ECO_CHECK_ENV) $(OPENROAD) -no_init -exit scripts/check_clocks.tcl || { echo "eco-signoff: check-clocks failed"; status=1; }; \
 	$(ECO_CHECK_ENV) $(OPENROAD) -no_init -exit scripts/check_cells.tcl || { echo "eco-signoff: check-cells failed"; status=1; }; \
 	$(ECO_CHECK_ENV) sh scripts/scan_sim.sh || { echo "eco-signoff: scan-sim failed"; status=1; }; \

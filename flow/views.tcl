@@ -21,11 +21,11 @@ foreach vt $::env(ASAP7_USE_VT) {
 read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
 
 # Time the built tree in the functional mode
+# with the clock ports undriven, since the model would count their driving cell into
+# every arc (a later set_drive leaves a driving cell in place)
 set ::clock_tree_built 1
+set ::views_undriven_clocks 1
 read_sdc constraints/${design}_func.sdc
-
-# Drop the clock ports' driving cell, which the model would count into every arc
-set_drive 0 [get_ports {core_clk ring_clk}]
 
 # Extract and write the parasitics, and read them back: on its own the extraction leaves
 # the timer's nets without wires
