@@ -212,7 +212,9 @@ base-signoff: $(BUILD)/final/final.gds
 	done; \
 	exit $$status
 
-# The ECO revision's sign-off, and the own checks of its layout
+# The ECO revision's sign-off, and the own checks of its layout (ECO_ENV must stand
+# before ECO_CHECK_ENV, which expands it at once)
+ECO_ENV := THREADS=$(THREADS) BUILD=$(ECO_BUILD) BASE=$(BUILD) QT_QPA_PLATFORM=offscreen
 ECO_CHECK_ENV := $(ECO_ENV) OPENROAD=$(OPENROAD) ODB=$(ECO_BUILD)/final/final.odb
 
 eco-signoff: $(ECO_BUILD)/final/final.gds
@@ -226,7 +228,6 @@ eco-signoff: $(ECO_BUILD)/final/final.gds
 
 # ECO revision: the patched RTL is synthesized and its changed cones are rebuilt in the
 # base's final database
-ECO_ENV := THREADS=$(THREADS) BUILD=$(ECO_BUILD) BASE=$(BUILD) QT_QPA_PLATFORM=offscreen
 
 eco-src:
 	sh eco/apply.sh $(ECO_SRC)

@@ -291,11 +291,13 @@ CORNER is ``slow`` (SS, 0.63 V, 100 C), ``typical`` (TT, 0.7 V, 25 C) or
 ``fast`` (FF, 0.77 V, 0 C). Setup and hold are signed off at SS and FF, and
 power and static drop at TT. ``flow/views.tcl`` writes each corner in a
 separate OpenROAD session, because with several corners loaded the fast model
-takes the slow clock-to-output delays and hides hold at the top. It drops the
-clock ports' driving cell first, which the model would otherwise count into
-each arc. At 9a78d15 ``make views`` wrote the slow and fast corners, with the
-fast view timed at 0.00 ps of hold slack (``runs/route_second.rst``), and the
-typical corner has been added since. The Liberty views model mode ``func``
+takes the slow clock-to-output delays and hides hold at the top. It reads the
+``func`` SDC with the clock ports undriven (``::views_undriven_clocks``),
+since the model would otherwise count their driving cell into each arc. Before
+commit c39050d the script set a zero drive after the SDC, which left the
+driving cell in place: on the clock-fixed base the fast view's
+``ring_out_valid`` clock-to-output was 120.4 ps that way and 113.3 ps
+undriven (the first entry of its table, one view written by hand each way). The Liberty views model mode ``func``
 only and carry no arc on ``scan_en``, so you time shift from the netlist, the
 SPEF and the ``shift`` SDC. ASAP7 has one set of extraction rules, so the
 three SPEF files carry the same parasitics. The SDC files source
