@@ -18,7 +18,7 @@ OPENROAD ?= openroad
 SIGNOFF ?= signoff
 PYTHON_EXE ?= python3
 
-.PHONY: all release synth synth-modules floorplan sources place cts grt route finish gds views signoff base-signoff eco-signoff check-floorplan check-clocks check-cells eco-ready early function turnaround scan-sim reset-sim trace-digests trace-check eco eco-src eco-bench base-views eco-views eco-cases eco-synth ci picture clean FORCE
+.PHONY: all release eco-unit synth synth-modules floorplan sources place cts grt route finish gds views signoff base-signoff eco-signoff check-floorplan check-clocks check-cells eco-ready early function turnaround scan-sim reset-sim trace-digests trace-check eco eco-src eco-bench base-views eco-views eco-cases eco-synth ci picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -234,6 +234,9 @@ eco-src:
 
 eco-bench:
 	ECO_SRC=$(ECO_SRC) ECO_BENCH_BUILD=$(ECO_BUILD)/bench THREADS=$(THREADS) sh eco/run_bench.sh
+
+eco-unit:
+	THREADS=$(THREADS) sh eco/unit_run.sh
 
 eco-cases:
 	$(PYTHON_EXE) model/make_cases.py
