@@ -18,7 +18,7 @@ OPENROAD ?= openroad
 SIGNOFF ?= signoff
 PYTHON_EXE ?= python3
 
-.PHONY: all release eco-unit synth synth-modules floorplan sources place cts grt route finish gds views signoff base-signoff eco-signoff check-floorplan check-clocks check-cells eco-ready early function turnaround scan-sim reset-sim trace-digests trace-check eco eco-src eco-bench base-views eco-views eco-cases eco-synth ci picture clean FORCE
+.PHONY: all release base-release eco-release eco-unit synth synth-modules floorplan sources place cts grt route finish gds views signoff base-signoff eco-signoff check-floorplan check-clocks check-cells eco-ready early function turnaround scan-sim reset-sim trace-digests trace-check eco eco-src eco-bench base-views eco-views eco-cases eco-synth ci picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -193,16 +193,23 @@ eco-views: $(ECO_BUILD)/final/final.gds
 	$(call views_of,$(ECO_BUILD))
 
 # Sign-off of the routed block: the command's checks, then the own checks of the layout.
-# Every check runs, and the target fails if any of them does. The command runs with the
-# release bars (nothing may be open) and writes its figures to runs/signoff.csv.
+# Every check runs, and the target fails if any of them does. The command writes its
+# figures to runs/signoff.csv.
 OWN_CHECKS := check-clocks check-cells scan-sim reset-sim turnaround eco-ready
-SIGNOFF_FLAGS := --release --record
+SIGNOFF_FLAGS := --record
 
 signoff: base-signoff eco-signoff
 
-# Release: both revisions signed off with the release bars, then their hand-off views
-release: signoff
-	$(MAKE) --no-print-directory views
+# Release: each revision judged again with the release bars, which compare its figures
+# with the record that its sign-off wrote (the command takes --release and --record only
+# in runs of their own), and the views of both
+release: base-release eco-release views
+
+base-release: base-signoff
+	$(SIGNOFF) run signoff/$(DESIGN).toml --release -j $(THREADS) --out build/signoff/release
+
+eco-release: eco-signoff
+	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml --release -j $(THREADS) --out build/signoff/release_eco
 
 base-signoff: $(BUILD)/final/final.gds
 	@status=0; \
@@ -217,7 +224,9 @@ base-signoff: $(BUILD)/final/final.gds
 ECO_ENV := THREADS=$(THREADS) BUILD=$(ECO_BUILD) BASE=$(BUILD) QT_QPA_PLATFORM=offscreen
 ECO_CHECK_ENV := $(ECO_ENV) OPENROAD=$(OPENROAD) ODB=$(ECO_BUILD)/final/final.odb
 
-eco-signoff: $(ECO_BUILD)/final/final.gds
+# It waits for the base's sign-off, since both write runs/signoff.csv and use the scan
+# simulation's folder
+eco-signoff: $(ECO_BUILD)/final/final.gds | base-signoff
 	@status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/eco || status=1; \
 	$(ECO_CHECK_ENV) $(OPENROAD) -no_init -exit scripts/check_clocks.tcl || { echo "eco-signoff: check-clocks failed"; status=1; }; \

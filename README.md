@@ -118,8 +118,10 @@ from an empty build folder (`runs/route_third.rst`).
 | `make gds` | The GDS, streamed with KLayout |
 | `make eco` | The ECO revision: patched sources, synthesis, its cones rebuilt in the base's final database, incremental route, GDS |
 | `make views` | Hand-off views of both revisions in `build/*/views`: GDS, LEF abstract, Liberty and SPEF for SS, TT and FF (one session each), netlist and SDC |
-| `make signoff` | The whole sign-off and the own checks of both revisions (`base-signoff`, `eco-signoff`) |
+| `make signoff` | The whole sign-off, recorded in `runs/signoff.csv`, and the own checks of both revisions (`base-signoff`, `eco-signoff`) |
+| `make release` | `make signoff`, then `signoff run --release` on both revisions (`base-release`, `eco-release`) and `make views` |
 | `make eco-bench` | The ECO testbench on every bench run and the tie cases |
+| `make eco-unit` | The cost unit testbench with the ECO's tie rule on the ECO cost unit (`ECO_UNIT_RTL=base` runs it on the base, where it fails) |
 | `make trace-check` | The testbench's cycle trace of every run against the digests in `tests/cases`; `make trace-digests` writes them |
 | `make turnaround` | The step turnaround on the RTL, failing above 18 cycles |
 | `make scan-sim` | A scan shift through all nine chains on the netlist of `ODB` (by default the placed database) |
