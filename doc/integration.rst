@@ -9,9 +9,8 @@ one set of ports. What each port does is specified in *Rusizi-BPR interface*,
 and the floorplan and clocking in *Rusizi-BPR implementation plan*.
 
 Each figure below names its commit and the run record in ``runs/`` that holds
-it. The timing, clock, power and drop figures come from the fourth routed
-block after the post-route clock fix, which passes sign-off and every own
-check (commit a4f9075). The outline, the pins and the scan chains come from
+it. The timing, clock, power and drop figures come from release 1.0 (commit
+f0d0af7), whose two revisions pass sign-off and every own check. The outline, the pins and the scan chains come from
 the final database of 9a78d15; the floorplan, pins and chains have not
 changed since. Figures that rest on the SRAMs' typical-only
 view are marked as estimates.
@@ -97,10 +96,10 @@ budget and each input path adds to its hold risk.
 ============================================ ========================= ========================= =================================
 Figure                                       SS                        FF                        Source
 ============================================ ========================= ========================= =================================
-Register insertion, min / mean / max (late)  361.4 / 410.1 / 464.1 ps  218.0 / 243.9 / 279.8 ps  a4f9075, ``runs/clock_fix.rst``
-Register skew                                102.6 ps                  61.8 ps                   a4f9075, ``runs/clock_fix.rst``
-Mean in the sign-off's port skew check       380.9 ps                  236.1 ps                  a4f9075, ``runs/clock_fix.rst``
-SRAM branch lead (estimate)                  86.6 ps                   46.6 ps                   a4f9075, ``runs/clock_fix.rst``
+Register insertion, min / mean / max (late)  361.4 / 410.1 / 464.1 ps  218.0 / 243.9 / 279.8 ps  f0d0af7, ``runs/release.rst``  
+Register skew                                102.6 ps                  61.8 ps                   f0d0af7, ``runs/release.rst``  
+Mean in the sign-off's port skew check       380.9 ps                  236.1 ps                  f0d0af7, ``runs/release.rst``  
+SRAM branch lead (estimate)                  86.6 ps                   46.6 ps                   f0d0af7, ``runs/release.rst``  
 Register insertion after the clock tree      401.0 to 475.0 ps         not recorded              aab738e, ``runs/cts_second.rst``
 ============================================ ========================= ========================= =================================
 
@@ -186,8 +185,8 @@ The budgets are set in ``constraints/rusizi_bpr_func.sdc`` and
 input keeps 397 ps (*Rusizi-BPR implementation plan*, section "Floorplan").
 Sign-off holds each register on a port path within 42.1 ps (5% of the
 period) of the mean arrival. The flow takes the chain ends from ungated
-leaves near the mean, and after the clock fix the furthest port register is
-30.7 ps off at SS and 22.5 ps at FF (``runs/clock_fix.rst``); by interface at
+leaves near the mean, and in release 1.0 the furthest port register is
+30.7 ps off at SS and 22.5 ps at FF (``runs/release.rst``); by interface at
 SS the fill registers lie within +23.7 ps, the job and result registers
 within -30.4 ps and the scan chain ends within +14.0 ps of the mean.
 
@@ -228,9 +227,9 @@ on the final netlist, plus 3 mW for each SRAM.
 =================================== ================================== ==================================
 Figure                              Value                              Source
 =================================== ================================== ==================================
-Power at the workload (estimate)    120.30 mW                          47468a0, ``runs/route_fourth.rst``
-Static drop, VDD (estimate)         1.05% (7.38 mV at ``u_pred_l1``)   47468a0, ``runs/route_fourth.rst``
-Static drop, VSS (estimate)         0.86% (6.03 mV)                    47468a0, ``runs/route_fourth.rst``
+Power at the workload (estimate)    120.32 mW                          f0d0af7, ``runs/release.rst``
+Static drop, VDD (estimate)         1.05% (7.38 mV at ``u_pred_l1``)   f0d0af7, ``runs/release.rst``
+Static drop, VSS (estimate)         0.69% (4.84 mV)                    f0d0af7, ``runs/release.rst``
 =================================== ================================== ==================================
 
 On the older grid, whose M8 and M9 straps repeated every 12.5 um, VDD dropped
@@ -310,10 +309,10 @@ at all corners, to 240 ps clock-to-output and 55 ps setup and hold
 (*Rusizi-BPR implementation plan*, section "Memories"). Slacks on paths to and
 from the SRAMs, the SRAM branch lead, the power and the static drop are
 therefore estimates. No port arc of the Liberty views passes through an SRAM,
-but the block's internal slacks do. After the clock fix sign-off gives
-+15.2 ps of setup slack and +1.9 ps of hold slack over both modes and all
-corners (estimates), with no marker in routing, DRC or LVS
-(``runs/clock_fix.rst``).
+but the block's internal slacks do. In release 1.0 sign-off gives +15.2 ps
+of setup slack and +1.9 ps of hold slack over both modes and all corners in
+both revisions (estimates), with no marker in routing, DRC or LVS
+(``runs/release.rst``).
 
 ECO revision
 ------------
@@ -340,10 +339,9 @@ The ECO revision is signed off with ``signoff/rusizi_bpr_eco.toml``. It has
 the base's limits, a ``[frozen]`` table (ports, pins, pin order, outline,
 clock tree, placement, and V7 to M9) and a goal of at most 400 cells added or
 moved. The new flops lengthen the chains that hold the winner registers
-(on the fourth block chains 1 and 2 grew to 1,249 and 1,253 flops), so take
-the ECO revision's chain lengths from its netlist
-(``make scan-sim ODB=build/rusizi_bpr_eco/final/final.odb``). On the fourth
-block the ECO added 113 cells, moved none and removed 43, and the compare
-path kept 165.8 ps of setup slack at SS against the base's 289.8 ps
-(``runs/eco_second.rst``). That run was made before the base's clock fix and
-is to be made again on the fixed base.
+(chains 1 and 2 grew to 1,249 and 1,253 flops), so take the ECO revision's
+chain lengths from its netlist
+(``make scan-sim ODB=build/rusizi_bpr_eco/final/final.odb``). In release 1.0
+the ECO added 113 cells, moved none and removed 43, and the compare path kept
+159.6 ps of setup slack at SS against the base's 282.8 ps
+(``runs/release.rst``).

@@ -27,3 +27,7 @@ route_third,signoff,5.9,0,-0.8,0,0,29790,"68573f5, make signoff from an empty bu
 route_fourth,signoff,22.2,0,3.9,0,0,29917,"47468a0 then 1511968 (resumed after an OOM kill at route): SIGNOFF PASS, 29 passed; IR 1.05%/0.86%, port skew 30.1 ps, compare slack 289.8 ps; check-clocks fails, 65.7 ps on 3 clock pins (runs/route_fourth.rst)"
 clock_fix,signoff,15.2,0,1.9,0,0,29909,"flow/clock_fix.tcl by hand on the fourth block (a4f9075): SIGNOFF PASS, 28 passed, --record; clock slew 54.8 ps; all own checks pass (runs/clock_fix.rst)"
 eco_second,signoff,22.2,0,3.9,0,0,29924,"make eco on the fourth block before the clock fix (9931a8e): 29 passed, record missing; 113 added, 0 moved, 245 nets rerouted; compare 165.8 ps (runs/eco_second.rst)"
+release_stopped,route,,,,,,,"make release of c39050d in a fresh clone, stopped at detailed route after the ECO own checks were found to run without their build folder (fixed in 60ef7ab) (runs/release.rst)"
+eco_fixed_test,signoff,15.2,0,1.9,0,0,29916,"make eco on the clock-fixed base in the fourth block's checkout (ebaf564, 6 threads): SIGNOFF PASS, 30 passed; 113 added, 0 moved, 165 nets; compare 159.6 ps; own checks by hand pass (runs/release.rst)"
+release_base,signoff,15.2,0,1.9,0,0,29909,"fresh clone of 60ef7ab, empty build: flow to GDS in 95 min on 8 threads, own checks pass; sign-off refused --release with --record; then make -j3 release of f0d0af7 (6 threads): SIGNOFF PASS 28 recorded, --release PASS 29 (runs/release.rst)"
+release_eco,signoff,15.2,0,1.9,0,0,29916,"make -j3 release of f0d0af7 on the release base (6 threads): 113 added, 0 moved, 43 removed, 165 nets in one round; SIGNOFF PASS 29 recorded; compare 159.6 ps; own checks pass (runs/release.rst)"

@@ -18,17 +18,17 @@ rusizi_bpr,wire_length_um,702841
 rusizi_bpr_eco,bench_block_cycles,4786
 rusizi_bpr_eco,bench_samples_per_cycle,8
 rusizi_bpr_eco,block_cycles_share,0.9572
-rusizi_bpr_eco,cell_area_um2,11092.3
+rusizi_bpr_eco,cell_area_um2,11093.6
 rusizi_bpr_eco,core_area_um2,52290.3
 rusizi_bpr_eco,die_area_um2,54302.3
 rusizi_bpr_eco,eco_instances,113
 rusizi_bpr_eco,excepted_endpoints,168
 rusizi_bpr_eco,exceptions,14
-rusizi_bpr_eco,hold_slack_ns,0.003919
+rusizi_bpr_eco,hold_slack_ns,0.001907
 rusizi_bpr_eco,max_delays_ns,10.842
 rusizi_bpr_eco,period_ns,0.842
-rusizi_bpr_eco,power_mw,120.302
-rusizi_bpr_eco,setup_slack_ns,0.022203
+rusizi_bpr_eco,power_mw,120.324
+rusizi_bpr_eco,setup_slack_ns,0.015205
 rusizi_bpr_eco,synth_cells,76412
 rusizi_bpr_eco,timed_endpoints,46614
-rusizi_bpr_eco,wire_length_um,703967
+rusizi_bpr_eco,wire_length_um,703874

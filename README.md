@@ -17,30 +17,31 @@ ring on its own 100 MHz clock.
 Each figure names the commit and the run record in `runs/` that holds the
 report lines. The SRAM paths and the power rest on the SRAMs' typical-only
 view (derated by 10% in timing), so those figures are estimates. Sign-off
-figures are from `signoff run` on extracted parasitics. The base column is
-the fourth routed block after the post-route clock fix (`runs/clock_fix.rst`),
-the ECO column the ECO revision on the fourth block before that fix
-(`runs/eco_second.rst`).
+figures are from `signoff run` on extracted parasitics. Both revisions'
+figures come from the release run (`runs/release.rst`): a fresh clone of
+60ef7ab built the base from an empty build folder, and `make release` of
+f0d0af7 in the same checkout signed off both revisions, built the ECO and
+the views.
 
 | Target | Specification | Base `rusizi_bpr` | ECO `rusizi_bpr_eco` | Commit, run |
 |---|---|---|---|---|
 | Samples per cycle | 16 or 8, whichever is nearer the planned size | 8 | 8 | e586388, `runs/sizing.rst` |
-| Cells at synthesis, S = 8 | about 77,000 planned, at most 100,000 | 77,270 flat (95,025 by module) | 76,412 | a0fe8bc, `runs/synth_modules.rst`; 9931a8e, `runs/eco_second.rst` |
-| Cycles per block, pass cap 4 | at most 5,000 at S = 8 | 4,786 | 4,786 | a4f9075, `runs/clock_fix.rst` (sign-off bench) |
-| Step turnaround | at most 18 cycles | 16 (1 at a pass boundary) | not run | a4f9075, `make turnaround` |
-| Core clock, SS, `func` (estimate) | 842 ps | setup slack +15.2 ps, TNS 0 | +22.2 ps, TNS 0 | a4f9075, `runs/clock_fix.rst`; `runs/eco_second.rst` |
-| Hold, SS, TT and FF, both modes (estimate) | 0 or better | +17.0, +12.0, +1.9 ps | +20.1, +15.2, +3.9 ps | as above |
-| Clock-path slew, every tree pin | at most 60 ps, every corner and mode | 54.8 ps SS, 43.7 ps FF | 65.7 ps SS (open, base tree before the fix) | as above, `make check-clocks` |
-| Port skew | within 42.1 ps of the port registers' mean | 30.7 ps SS, 22.5 ps FF | 29.8 ps SS | as above |
-| Register skew (check-clocks) | none set | 102.6 ps SS, 61.8 ps FF | 105.8 ps SS | as above |
-| Static IR drop (estimate) | at most 2% per rail, 3 mW per SRAM | VDD 1.05%, VSS 0.69% | VDD 1.05%, VSS 0.86% | as above; `runs/ir_grid.rst` |
-| Power at the workload (estimate) | none set | 120.32 mW | 120.30 mW | as above |
+| Cells at synthesis, S = 8 | about 77,000 planned, at most 100,000 | 77,270 flat (95,025 by module) | 76,412 | a0fe8bc, `runs/synth_modules.rst`; f0d0af7, `runs/release.rst` |
+| Cycles per block, pass cap 4 | at most 5,000 at S = 8 | 4,786 | 4,786 | f0d0af7, `runs/release.rst` (sign-off bench) |
+| Step turnaround | at most 18 cycles | 16 (1 at a pass boundary) | not run | f0d0af7, `make turnaround` |
+| Core clock, SS, `func` (estimate) | 842 ps | setup slack +15.2 ps, TNS 0 | +15.2 ps, TNS 0 | f0d0af7, `runs/release.rst` |
+| Hold, SS, TT and FF, both modes (estimate) | 0 or better | +17.0, +12.0, +1.9 ps | +17.0, +12.3, +1.9 ps | as above |
+| Clock-path slew, every tree pin | at most 60 ps, every corner and mode | 54.8 ps SS, 43.7 ps FF | 54.8 ps SS, 43.7 ps FF | as above, `make check-clocks` |
+| Port skew | within 42.1 ps of the port registers' mean | 30.7 ps SS, 22.5 ps FF | 30.5 ps SS, 22.5 ps FF | as above |
+| Register skew (check-clocks) | none set | 102.6 ps SS, 61.8 ps FF | 102.6 ps SS, 61.7 ps FF | as above |
+| Static IR drop (estimate) | at most 2% per rail, 3 mW per SRAM | VDD 1.05%, VSS 0.69% | VDD 1.05%, VSS 0.69% | as above; `runs/ir_grid.rst` |
+| Power at the workload (estimate) | none set | 120.32 mW | 120.32 mW | as above |
 | DRC, LVS, routing | clean | no marker | no marker | as above |
-| Compare and select slack, SS | at least 126 ps (15%) | 282.8 ps | 165.8 ps | as above, `make eco-ready` |
-| ECO size | at most 400 cells added or moved | - | 113 added, 0 moved, 43 removed | 9931a8e, `runs/eco_second.rst` |
-| SLVT share | at most 32% of cells | 19.0% of 83,609 cells | 19.0% | as above, `make check-cells` |
-| Utilization | 56% at the floorplan | 55.9% at the floorplan, 57.2% routed | 57.2% | 1dc5443; a4f9075 |
-| Outline | 1.3:1, long side vertical, fixed at RTL freeze | die 204.39 x 265.68 um (ratio 1.300) | the same | a4f9075, sign-off goal `die_area_um2` |
+| Compare and select slack, SS | at least 126 ps (15%) | 282.8 ps | 159.6 ps | as above, `make eco-ready` |
+| ECO size | at most 400 cells added or moved | - | 113 added, 0 moved, 43 removed | as above |
+| SLVT share | at most 32% of cells | 19.0% of 83,609 cells | 19.0% of 83,679 cells | as above, `make check-cells` |
+| Utilization | 56% at the floorplan | 55.9% at the floorplan, 57.2% routed | 57.2% | 1dc5443; f0d0af7 |
+| Outline | 1.3:1, long side vertical, fixed at RTL freeze | die 204.39 x 265.68 um (ratio 1.300) | the same | f0d0af7, sign-off goal `die_area_um2` |
 
 The run table `runs/runs.csv` lists every run that decided something, with
 its stage, slack, hold, overflow, DRC markers and area, and
@@ -49,22 +50,16 @@ revision.
 
 ## Status
 
-The base is signed off on its fourth routed block after the post-route clock
-fix: `signoff run` gives SIGNOFF PASS (commit a4f9075, `runs/clock_fix.rst`),
-`signoff/pending` is empty, and every own check passes on that database.
-That result did not come from one `make signoff` in a clean checkout. The
-first command was killed by the kernel's out-of-memory killer in detailed
-route, the second resumed there with the post-route repair's margins of
-1511968, and the clock fix, since made a stage of `make finish`, was run by
-hand on its final database (`runs/route_fourth.rst`). Setup and hold slack
-are smaller than on the second block (+15.2 against +22.0 ps, +1.9 against
-+4.7 ps).
-
-The ECO revision gives SIGNOFF PASS with its own configuration, the frozen
-database and the 400-instance goal included, on the fourth block before the
-clock fix (`runs/eco_second.rst`, recorded in `runs/signoff.csv`). It inherits that block's clock tree, whose
-three clock pins over 60 ps the fix addressed later, so it must be run again
-on the fixed base before it is signed off. Release 1.0 is not made.
+Release 1.0 is commit f0d0af7. Both revisions are signed off from it:
+`make release` gave SIGNOFF PASS for `rusizi_bpr` and `rusizi_bpr_eco`,
+recorded in `runs/signoff.csv`, passed `signoff run --release` on both,
+passed every own check on both final databases and built the views of both
+(`runs/release.rst`). `signoff/pending` is empty. The base's flow stages
+ran from an empty build folder under the same command at 60ef7ab (95
+minutes on eight threads), whose sign-off call was refused because it passed
+`--release` with `--record`; f0d0af7 changed only that call and the order
+of the two revisions' sign-off, and rebuilt no flow stage. Later commits
+change tests, records and documents only.
 
 RTL freeze is declared at commit 4e92443, the last change to `rtl/`. After
 the freeze an RTL change needs a reason from a report, a review or a failing
@@ -101,8 +96,8 @@ on it.
 `make signoff` builds the base from synthesis to GDS, runs every check of
 `signoff run` on it and then the project's own checks of the layout, and
 then does the same for the ECO revision on the base's final database. It
-fails if any of them fails. The base alone took 94 minutes on eight threads
-from an empty build folder (`runs/route_third.rst`).
+fails if any of them fails. The base took 95 minutes on eight threads from
+an empty build folder to its GDS (`runs/release.rst`).
 
 | Command | What it does |
 |---|---|
