@@ -73,9 +73,9 @@ Figure (SS unless named)               Base ``rusizi_bpr``          ECO ``rusizi
 Static drop VDD / VSS (estimate)       1.05% / 0.69%               1.05% / 0.69%
 Power at the workload, TT (estimate)   120.32 mW                   120.32 mW
 Port skew, core_clk (sign-off)         30.7 ps, 22.5 ps at FF      30.5 ps, 22.5 ps at FF
-Port registers by interface, furthest  fill +23.7, job and result  +23.6, -30.2, +13.9, +1.1 ps
-from the mean (check-clocks)           -30.4, scan +14.0, ring
-                                       +1.1 ps; at FF +19.1,
+Furthest port register (check-clocks)  fill +23.7, job and result  fill +23.6, job and result
+                                       -30.4, scan +14.0, ring     -30.2, scan +13.9, ring
+                                       +1.1 ps; at FF +19.1,       +1.1 ps
                                        -19.5, +8.9, +1.0 ps
 Register skew (check-clocks)           102.6 ps, 61.8 ps at FF     102.6 ps, 61.7 ps at FF
 Mean register insertion                410.1 ps, 243.9 ps at FF    410.1 ps, 243.9 ps at FF
