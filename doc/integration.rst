@@ -312,7 +312,10 @@ therefore estimates. No port arc of the Liberty views passes through an SRAM,
 but the block's internal slacks do. In release 1.0 sign-off gives +15.2 ps
 of setup slack and +1.9 ps of hold slack over both modes and all corners in
 both revisions (estimates), with no marker in routing, DRC or LVS
-(``runs/release.rst``).
+(``runs/release.rst``). The hold margin at FF is small, and
+flat timing at a top can read a block's internal hold a few picoseconds worse
+than the block alone, so time hold at FF with the block's netlist and SPEF in
+place, not with the Liberty view only.
 
 ECO revision
 ------------
