@@ -12,27 +12,35 @@ set start [expr {[info exists ::env(START_DB)] ? $::env(START_DB) : "$build/rout
 set ::tree_record [expr {[info exists ::env(TREE_RECORD)] ? $::env(TREE_RECORD) : "$build/cts/clock_cells.txt"}]
 set ::hold_only [expr {[info exists ::env(REPAIRS)] && $::env(REPAIRS) eq "hold"}]
 
+# Read the constraints once the extraction is loaded: the port budgets count from the
+# register whose clock arrival lies nearest the mean, and without wires the SDC picks
+# another register than the sign-off does (5.5 ps later at SS on one routed block)
+proc read_constraints {} {
+  global design
+  set ::clock_tree_built 1
+  read_sdc constraints/${design}_func.sdc
+  keep_compare_margin
+}
+
 # Time a routed database on extracted parasitics and count its misses
 proc time_step {database dir} {
   global build design platform dont_use_cells
   read_db $database
   set_dont_use $dont_use_cells
-  set ::clock_tree_built 1
-  read_sdc constraints/${design}_func.sdc
-  keep_compare_margin
   source $platform/setRC.tcl
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $dir/timed.spef
   read_spef -corner slow $dir/timed.spef
   read_spef -corner fast $dir/timed.spef
+  read_constraints
   report_wns -max
   report_tns -max
   report_wns -min
   report_tns -min
 
   # Hold keeps 8 ps at the fast corner, 6 ps for the chip's flat timing and 2 ps for the
-  # difference between this extraction and the sign-off's
-  set setup [llength [find_timing_paths -path_delay max -slack_max -0.01 -group_path_count 1]]
+  # difference between this extraction and the sign-off's; setup keeps those 2 ps
+  set setup [llength [find_timing_paths -path_delay max -slack_max 1.99 -group_path_count 1]]
   set hold [llength [find_timing_paths -path_delay min -slack_max 7.99 -group_path_count 1]]
   set slew [sta::max_slew_violation_count]
   set capacitance [sta::max_capacitance_violation_count]
@@ -49,13 +57,11 @@ proc repair_step {database dir} {
   source flow/clock_cells.tcl
   read_db $database
   set_dont_use $dont_use_cells
-  set ::clock_tree_built 1
-  read_sdc constraints/${design}_func.sdc
-  keep_compare_margin
   source $platform/setRC.tcl
   set_routing_layers -signal M2-M7 -clock M6-M7
   read_spef -corner slow $dir/timed.spef
   read_spef -corner fast $dir/timed.spef
+  read_constraints
   set block [ord::get_db_block]
 
   # Free the fill, ahead of the global router's incremental mode, which would follow
