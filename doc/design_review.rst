@@ -89,9 +89,10 @@ Serious findings
        trees of 8e9732f and 70e8d4b read 64.3 and 63.1 ps at SS on one and
        two upper clock nets, so the 20 ps kept on the estimate is not
        enough on every route (``runs/release_attempts.rst``,
-       ``runs/clock_tree.rst``). With the clock routed on M6 and M7, the
-       tree of 70e8d4b read 49.8 ps at SS in a trial to detailed route;
-       no release has been built with it.
+       ``runs/clock_tree.rst``). With the clock routed on M6 and M7
+       (c52d3ee), release 1.2 reads 49.8 ps at SS and 36.9 ps at FF in
+       both revisions, and ``make check-clocks`` passes on both
+       (``runs/release_1_2.rst``).
    * - R8
      - An early SRAM clock made of buffer delay shrinks at the fast corner
        and misses the SRAMs' 50 ps input hold.
@@ -104,7 +105,12 @@ Serious findings
        led by 86.6 ps at SS and 46.6 ps at FF. In release 1.1 it leads by
        107.8 ps at SS and 58.1 ps at FF, the worst SRAM input keeps 22.4 ps
        of hold at FF, and hold binds at registers instead
-       (``runs/release_1_1.rst``, estimates).
+       (``runs/release_1_1.rst``, estimates). In release 1.2, with the
+       clock on M6 and M7, the branch leads by 82.6 ps at SS and 43.5 ps at
+       FF, and an SRAM input binds hold at FF with 8.2 ps in both
+       revisions (``wd_in[49]`` of ``u_win_b_l0_left``); the plan's clock
+       section derives the lead again from that tree
+       (``runs/release_1_2.rst``, estimates).
    * - R9
      - The cell area behind the outline was too small, so the core started
        at 61% utilization.
@@ -156,8 +162,10 @@ Minor findings
        ``runs/route_third.rst``), whose chain ends come from ungated leaves
        near the port registers' mean: no register over, worst 21.6 ps.
        In release 1.0 (commit f0d0af7, ``runs/release.rst``) the worst was
-       30.7 ps at SS, and in release 1.1 (commit 4b9e5d8,
-       ``runs/release_1_1.rst``) it is 26.9 ps at SS in both revisions.
+       30.7 ps at SS, in release 1.1 (commit 4b9e5d8,
+       ``runs/release_1_1.rst``) 26.9 ps at SS in both revisions, and in
+       release 1.2 (commit 3635494, ``runs/release_1_2.rst``) 11.4 ps at SS
+       and 15.2 ps at FF.
    * - R15
      - Two refinements can move a vector of +2047 outside 12 bits.
      - Candidate vectors are clamped to the 12-bit range and to the window.

@@ -9,8 +9,8 @@ one set of ports. What each port does is specified in *Rusizi-BPR interface*,
 and the floorplan and clocking in *Rusizi-BPR implementation plan*.
 
 Each figure below names its commit and the run record in ``runs/`` that holds
-it. The timing, clock, power and drop figures come from release 1.1 (commit
-4b9e5d8), whose two revisions pass sign-off and every own check. The outline, the pins and the scan chains come from
+it. The timing, clock, power and drop figures come from release 1.2 (commit
+3635494), whose two revisions pass sign-off and every own check. The outline, the pins and the scan chains come from
 the final database of 9a78d15; the floorplan, pins and chains have not
 changed since. Figures that rest on the SRAMs' typical-only
 view are marked as estimates.
@@ -96,10 +96,10 @@ budget and each input path adds to its hold risk.
 ============================================ ========================= ========================= =================================
 Figure                                       SS                        FF                        Source
 ============================================ ========================= ========================= =================================
-Register insertion, min / mean / max (late)  394.8 / 427.5 / 486.7 ps  227.6 / 253.5 / 295.6 ps  4b9e5d8, ``runs/release_1_1.rst`` 
-Register skew                                91.9 ps                   67.9 ps                   4b9e5d8, ``runs/release_1_1.rst`` 
-Mean in the sign-off's port skew check       397.0 ps                  245.3 ps                  4b9e5d8, ``runs/release_1_1.rst`` 
-SRAM branch lead (estimate)                  107.8 ps                  58.1 ps                   4b9e5d8, ``runs/release_1_1.rst`` 
+Register insertion, min / mean / max (late)  384.1 / 409.9 / 463.0 ps  217.9 / 238.7 / 270.1 ps  3635494, ``runs/release_1_2.rst`` 
+Register skew                                78.9 ps                   52.2 ps                   3635494, ``runs/release_1_2.rst`` 
+Mean in the sign-off's port skew check       380.4 ps                  231.0 ps                  3635494, ``runs/release_1_2.rst`` 
+SRAM branch lead (estimate)                  82.6 ps                   43.5 ps                   3635494, ``runs/release_1_2.rst`` 
 Register insertion after the clock tree      401.0 to 475.0 ps         not recorded              aab738e, ``runs/cts_second.rst``
 ============================================ ========================= ========================= =================================
 
@@ -185,11 +185,11 @@ The budgets are set in ``constraints/rusizi_bpr_func.sdc`` and
 input keeps 397 ps (*Rusizi-BPR implementation plan*, section "Floorplan").
 Sign-off holds each register on a port path within 42.1 ps (5% of the
 period) of the mean arrival. The flow takes the chain ends from ungated
-leaves near the mean, and in release 1.1 the furthest port register is
-26.9 ps off at SS and 26.3 ps at FF (``runs/release_1_1.rst``). By interface
-at SS the fill registers lie within +22.9 ps, the job and result registers
-within -11.5 ps and the scan chain ends within -10.9 ps of the mean
-(``make check-clocks``).
+leaves near the mean, and in release 1.2 the furthest port register is
+11.4 ps off at SS and 15.2 ps at FF (``runs/release_1_2.rst``). By interface
+at SS the fill registers lie within +14.4 ps, the job and result registers
+within +13.5 ps and the scan chain ends within -8.3 ps of the port
+registers' mean (``make check-clocks``).
 
 Supply and bumps
 ----------------
@@ -236,7 +236,7 @@ The specification's static drop limit, 2% of the supply on each rail (14 mV
 at 0.7 V, as the power analysis runs at the typical corner), holds for the
 supply from the bumps to the cells. In a hierarchy the drops of the levels
 add, so the limit is shared out between them. The block takes its measured
-drop, VDD 1.05% and VSS 0.81% in release 1.1, and leaves the rest of the
+drop, VDD 1.05% and VSS 0.78% in release 1.2, and leaves the rest of the
 2% to the chip's bumps, package and any metal in series with the block's M9.
 A bump that misses its strap would add drop that neither share covers. The
 analysis starts at the pads, and its load is the power of the testbench's
@@ -245,9 +245,9 @@ workload run on the final netlist, plus 3 mW for each SRAM.
 =================================== ================================== ==================================
 Figure                              Value                              Source
 =================================== ================================== ==================================
-Power at the workload (estimate)    120.33 mW                          4b9e5d8, ``runs/release_1_1.rst``
-Static drop, VDD (estimate)         1.05% (7.38 mV at ``u_pred_l1``)   4b9e5d8, ``runs/release_1_1.rst``
-Static drop, VSS (estimate)         0.81% (5.70 mV)                    4b9e5d8, ``runs/release_1_1.rst``
+Power at the workload (estimate)    120.42 mW                          3635494, ``runs/release_1_2.rst``
+Static drop, VDD (estimate)         1.05% (7.38 mV at ``u_pred_l1``)   3635494, ``runs/release_1_2.rst``
+Static drop, VSS (estimate)         0.78% (5.45 mV)                    3635494, ``runs/release_1_2.rst``
 =================================== ================================== ==================================
 
 On the older grid, whose M8 and M9 straps repeated every 12.5 um, VDD dropped
@@ -343,16 +343,16 @@ twice.
 ============ ====== ============= ====================== ============= ===================
 Clock        Corner Min tree path Mean, pin undriven     Max tree path Mean in sign-off
 ============ ====== ============= ====================== ============= ===================
-``core_clk`` SS     258.9 ps      383.1 ps               448.4 ps      397.0 ps
-``core_clk`` TT     198.0 ps      290.4 ps               343.2 ps      299.8 ps
-``core_clk`` FF     164.0 ps      238.7 ps               283.9 ps      245.3 ps
-``ring_clk`` SS     79.9 ps       83.8 ps                87.6 ps       97.7 ps
-``ring_clk`` TT     60.5 ps       63.4 ps                66.4 ps       72.8 ps
-``ring_clk`` FF     49.9 ps       52.2 ps                54.6 ps       58.8 ps
+``core_clk`` SS     275.9 ps      366.3 ps               425.5 ps      380.4 ps
+``core_clk`` TT     209.8 ps      275.5 ps               319.4 ps      285.0 ps
+``core_clk`` FF     172.3 ps      224.4 ps               259.7 ps      231.0 ps
+``ring_clk`` SS     80.7 ps       84.4 ps                88.0 ps       98.5 ps
+``ring_clk`` TT     61.2 ps       63.9 ps                66.5 ps       73.3 ps
+``ring_clk`` FF     50.5 ps       52.6 ps                54.7 ps       59.2 ps
 ============ ====== ============= ====================== ============= ===================
 
 The tree paths are the rising ones of the base's ``func`` models. The figures
-come from the views of release 1.1 (commit 4b9e5d8, ``runs/release_1_1.rst``):
+come from the views of release 1.2 (commit 3635494, ``runs/release_1_2.rst``):
 the tree paths from the models, the undriven mean from the view sessions' logs
 and the sign-off mean from its report.
 
@@ -368,7 +368,7 @@ clock arrival at the register nearest the registers' mean arrival
 that arrival as a number instead, late for ``-max`` and early for ``-min``, so
 an input delay is the budget plus the arrival and an output delay the budget
 less it. In ``func`` at SS, for example, the fill inputs carry
-340 + 409.0499 = 749.0499 ps. Each header names the database and its
+340 + 408.7622 = 748.7622 ps. Each header names the database and its
 checksum, the reference registers with their arrivals, and the registers' mean
 arrival. A file therefore fits its own build and corner only, so take the SDC
 from the views folder that holds the netlist and SPEF. The files set
@@ -385,8 +385,8 @@ SDC. It compares the worst setup and hold slack with the sign-off report of
 the revision, and ``make views`` fails where one differs by more than 1 ps,
 where a figure is missing, where OpenSTA fails or warns while it reads the SDC
 and SPEF, or where the report judged another database than the views come
-from. In the views of release 1.1 all 24 figures agreed within 0.0004 ps
-(``runs/release_1_1.rst``).
+from. In the views of release 1.2 all 24 figures agreed within 0.0005 ps
+(``runs/release_1_2.rst``).
 
 In mode ``shift`` ``scan_en`` holds the test enable (SE) of each clock gate at
 1. The kit's clock gate has a conditional ``CLK`` to ``GCLK`` fall arc whose
@@ -403,12 +403,11 @@ at all corners, to 240 ps clock-to-output and 55 ps setup and hold
 (*Rusizi-BPR implementation plan*, section "Memories"). Slacks on paths to and
 from the SRAMs, the SRAM branch lead, the power and the static drop are
 therefore estimates. No port arc of the Liberty views passes through an SRAM,
-but the block's internal slacks do. In release 1.1 sign-off gives +10.7 ps
-of setup slack and +7.9 ps of hold slack over both modes and all corners in
-the base, and +9.6 ps and +5.8 ps in the ECO revision (estimates), with no
-marker in routing, DRC or LVS (``runs/release_1_1.rst``). The plan keeps
-6 ps of hold at FF inside the block, which the ECO revision of release 1.1
-misses by 0.2 ps, and
+but the block's internal slacks do. In release 1.2 sign-off gives +14.2 ps
+of setup slack and +8.2 ps of hold slack over both modes and all corners in
+both revisions (estimates; the hold at an SRAM input), with no marker in
+routing, DRC or LVS (``runs/release_1_2.rst``). The plan keeps 6 ps of hold
+at FF inside the block, which both revisions meet, and
 flat timing at a top can read a block's internal hold a few picoseconds worse
 than the block alone, so time hold at FF with the block's netlist and SPEF in
 place, not with the Liberty view only.
@@ -440,7 +439,7 @@ clock tree, placement, and V7 to M9) and a goal of at most 400 cells added or
 moved. The new flops lengthen the chains that hold the winner registers
 (chains 1 and 2 grew to 1,249 and 1,253 flops), so take the ECO revision's
 chain lengths from its netlist
-(``make scan-sim ODB=build/rusizi_bpr_eco/final/final.odb``). In release 1.1
+(``make scan-sim ODB=build/rusizi_bpr_eco/final/final.odb``). In release 1.2
 the ECO added 113 cells, moved none and removed 43, and the compare path kept
-165.6 ps of setup slack at SS against the base's 173.4 ps
-(``runs/release_1_1.rst``).
+184.2 ps of setup slack at SS against the base's 179.8 ps
+(``runs/release_1_2.rst``).

@@ -271,11 +271,12 @@ clock routed on M5 and M6. Repeating every clock wire at 40 um instead of
 limit. Routed on M6 and M7, whose wires have about 0.6 times M5's
 resistance, the same tree read 49.8 ps at its worst pin, so the clock now
 routes there (run record *Clock tree held after the tree stage, and the
-gated trees balanced*). That was a trial to detailed route; no release has
-been built with it yet.
+gated trees balanced*). Release 1.2, built so, reads 49.8 ps at SS and
+36.9 ps at FF at its worst pin (run record *Release 1.2: both revisions
+from an empty build, the clock on M6 and M7*).
 
-Register skew is aimed at 70 ps or less at SS. Release 1.1 reads 91.9 ps,
-and the run record *Clock tree held after the tree stage, and the gated trees
+Register skew is aimed at 70 ps or less at SS. Release 1.2 reads 78.9 ps
+(91.9 ps in release 1.1), and the run record *Clock tree held after the tree stage, and the gated trees
 balanced* gives the causes that remain.
 
 Once the tree is built, no repair touches it. The tree stage records every
@@ -287,17 +288,27 @@ the register leaves, so that the SRAMs clock ahead of the registers that
 launch into them. The branch is made of buffer delay. The first estimate
 asked for about 120 ps of lead at the slow corner and about 60 ps at the fast
 one, from the SRAM's 55 ps of derated hold plus 8 ps of hold uncertainty, or
-63 ps after its own edge. On the routed tree of release 1.1 the branch leads the
-registers' mean arrival by 107.8 ps at SS and 58.1 ps at FF (``make
-check-clocks``), close to that estimate. At FF the launching register's
-clock-to-output and wire must then cover the remaining 4.9 ps, and they do
-without dedicated delay cells: the worst hold slack into an SRAM input at FF
-is 22.4 ps in the flow's timing of release 1.1 (``wd_in`` of
-``u_win_b_l0_left``), and no SRAM input has less than 10 ps. Up to one hold
-delay cell per SRAM input stays budgeted. The inputs in use are 8 x 248 + 168 + 3 x 264 = 2,944 (data, address,
+63 ps after its own edge. Release 1.1's tree, with the clock routed on M5 and
+M6, came close to it (107.8 ps at SS and 58.1 ps at FF). With the clock on M6
+and M7 the register tree's wires got faster and the branch's buffer delay did
+not, so on the routed tree of release 1.2 the branch leads the registers'
+mean arrival by 82.6 ps at SS and 43.5 ps at FF (``make check-clocks``).
+
+The lead is therefore derived again from that measured tree. At FF an SRAM
+input needs its data to change no earlier than 63 ps after the SRAM's own
+edge, which comes 43.5 ps before the mean register's; the launching
+register's clock-to-output, the wire and the cells in between must cover the
+remaining 19.5 ps and the 6 ps hold margin below. They do: the worst hold
+into an SRAM input at FF in sign-off is 8.2 ps (``wd_in[49]`` of
+``u_win_b_l0_left``, from ``u_fill.win_wr_data[49]``), the binding hold
+endpoint of the block, with the flow's hold repair in place. So the plan now
+takes the lead that this tree gives, about 80 ps at SS and about 43 ps at FF,
+and relies on the flow's hold repair for the rest, as release 1.0 did at
+46.6 ps of lead. Up to one hold delay cell per SRAM input stays budgeted.
+The inputs in use are 8 x 248 + 168 + 3 x 264 = 2,944 (data, address,
 ``we_in`` and ``ce_in``), about 170 um2 as ``HB1xp67_ASAP7_75t_R``. At the
-slow corner the address and write paths keep 842 - 108 - 55 - 25 = 654 ps,
-and read data reaches its registers 240 - 108 = 132 ps after the leaf edge.
+slow corner the address and write paths keep 842 - 83 - 55 - 25 = 679 ps,
+and read data reaches its registers 240 - 83 = 157 ps after the leaf edge.
 
 Every hold path inside the block keeps at least 6 ps of slack at FF in both
 modes and both revisions, measured on the block alone. Flat timing of a top
@@ -306,11 +317,14 @@ worse than the block alone, so the block keeps that margin itself instead
 of leaving it to the chip. The flow holds 10 ps after the tree on placement parasitics, 15 ps
 at global route, and 8 ps after routing on extracted parasitics, the last
 2 ps for the difference between its extraction and the sign-off's. In release
-1.1 the binding endpoints are registers of the cost unit, not SRAM inputs.
-At FF the winner register's vector (``u_cost.best_vector[17]``, from
-``u_cost.pend_vector_q[17]``) keeps 7.9 ps in both modes, and at SS and TT
-the running best cost (``u_cost.best_cost[14]``, from ``u_cost.cost_q[14]``)
-keeps 14.8 and 14.7 ps.
+1.2 the binding endpoint at FF is the SRAM input above (8.2 ps in both
+revisions and both modes); at SS and TT scan paths into ``u_interp``'s delay
+line bind (``u_interp.delay_line[913]``, 21.8 ps, and
+``u_interp.delay_line[1184]``, 16.4 ps). The flow's own timing read the
+SRAM inputs about 4 ps better than the sign-off after its repair (12.0 ps
+at its worst), more than the 2 ps allowed for; its 12 ps repair margin kept
+the sign-off figure above 6 ps. In release 1.1 the winner register's vector
+bound at FF with 7.9 ps (5.8 ps in the ECO revision).
 
 Floorplan
 ---------

@@ -312,8 +312,11 @@ own short nets; the stack buffers' inputs, 63.1 ps before, read at most
 36.6 ps at FF and are not among the five worst at SS. The SRAM lead fell by
 about 5 ps at both corners, to 43.6 ps at FF against the 60 ps that the plan
 derives; the flow's hold repair covers SRAM inputs as in release 1.0, whose
-branch led by 46.6 ps at FF. This trial stopped at detailed route: the
-post-route stage, the sign-off and the ECO revision have not run on it.
+branch led by 46.6 ps at FF. This trial stopped at detailed route. Release
+1.2 (commit 3635494) built the same tree to sign-off: 49.8 ps of slew at SS,
+78.9 ps of register skew, and 82.6 / 43.5 ps of SRAM lead after its
+post-route repair, with SRAM input hold at FF at 8.2 ps in sign-off
+(``runs/release_1_2.rst``).
 
 Hold into the winner register
 -----------------------------

@@ -7,7 +7,8 @@ corrected the flow's hold timing into the winner register and ended the ECO
 stage with a hold repair. Each run below is one ``make -j2 release
 THREADS=8`` in a fresh clone with an empty build folder and an empty home
 folder, as for release 1.1. None of them ended with both revisions signed
-off, so release 1.1 stays the last release.
+off. The next one, of 3635494, did, and is release 1.2
+(``runs/release_1_2.rst``).
 
 ================  =========  ==========================================================
 Commit            Minutes    End
@@ -162,7 +163,8 @@ left no miss (20.0 minutes). ``signoff run --record`` of the base then gave
 SIGNOFF PASS with 28 checks passed: setup at SS +14.2 ps at registers and
 +26.2 ps at ``scan_out[7]``, hold +21.8 / +16.4 / +8.2 ps at SS / TT / FF,
 the FF hold binding at an SRAM input (``u_win_b_l0_left.u_ram/wd_in[49]``
-from ``u_fill.win_wr_data[49]``). A release of 3635494 follows.
+from ``u_fill.win_wr_data[49]``). The release of 3635494 then gave the
+same figures from an empty build (release 1.2, ``runs/release_1_2.rst``).
 
 Not run
 -------

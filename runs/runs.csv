@@ -50,3 +50,4 @@ release_8e9732f_eco,signoff,6.1,0,9.2,0,0,29963,"ECO revision of the second rele
 clocks_m6_m7,route,,,,0,0,,"70e8d4b's tree database, global and detailed route with clocks on M6-M7 (14 threads): 1,051 hold buffers at global route, route clean; make check-clocks passes: worst slew 49.8 ps SS / 36.6 ps FF, skew 79.0 / 52.7 ps, SRAM lead 82.8 / 43.6 ps; no post-route stage or sign-off (runs/clock_tree.rst)"
 release_3c6f456,signoff,-0.009,0,8.1,0,0,29922,"make -j2 release THREADS=8 of 3c6f456 (clock on M6-M7): base SIGNOFF FAIL, output setup SS -0.009 ps at scan_out[7] (the post-route stage read the port budget from another register, +5.5 ps); registers +14.2 ps; check-clocks passes, skew 78.9 ps SS, slew 49.8 ps; make stopped after 85.5 min (runs/release_attempts.rst)"
 finish_sdc_after_spef,finish,14.2,0,8.2,0,0,,"3635494's post-route stage (SDC read after the extraction, setup under 2 ps a miss) on 3c6f456's routed database, 6 threads: read -0.79 ps, one round, 20.0 min; base SIGNOFF PASS 28, scan_out[7] +26.2 ps SS, hold FF 8.2 ps at u_win_b_l0_left.u_ram/wd_in[49] (runs/release_attempts.rst)"
+release_1_2,signoff,14.2,0,8.2,0,0,29923,"Release 1.2: make -j2 release THREADS=8 of 3635494 from an empty build, 145.3 min: SIGNOFF PASS base 28 / ECO 29, --release 29 / 30; hold FF 8.2 ps both revisions (u_win_b_l0_left.u_ram/wd_in[49]); outputs +26.2 ps SS; skew 78.9 ps SS, slew 49.8 ps, SRAM lead 82.6 / 43.5 ps; views within 0.0005 ps (runs/release_1_2.rst)"

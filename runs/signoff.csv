@@ -2,33 +2,33 @@ name,figure,value
 rusizi_bpr,bench_block_cycles,4786
 rusizi_bpr,bench_samples_per_cycle,8
 rusizi_bpr,block_cycles_share,0.9572
-rusizi_bpr,cell_area_um2,11132.1
+rusizi_bpr,cell_area_um2,11100.3
 rusizi_bpr,core_area_um2,52290.3
 rusizi_bpr,die_area_um2,54302.3
 rusizi_bpr,excepted_endpoints,168
 rusizi_bpr,exceptions,14
-rusizi_bpr,hold_slack_ns,0.007875
+rusizi_bpr,hold_slack_ns,0.008185
 rusizi_bpr,max_delays_ns,10.842
 rusizi_bpr,period_ns,0.842
-rusizi_bpr,power_mw,120.332
-rusizi_bpr,setup_slack_ns,0.010651
+rusizi_bpr,power_mw,120.42
+rusizi_bpr,setup_slack_ns,0.014216
 rusizi_bpr,synth_cells,77258
 rusizi_bpr,timed_endpoints,46590
-rusizi_bpr,wire_length_um,704831
+rusizi_bpr,wire_length_um,699736
 rusizi_bpr_eco,bench_block_cycles,4786
 rusizi_bpr_eco,bench_samples_per_cycle,8
 rusizi_bpr_eco,block_cycles_share,0.9572
-rusizi_bpr_eco,cell_area_um2,11138.8
+rusizi_bpr_eco,cell_area_um2,11107
 rusizi_bpr_eco,core_area_um2,52290.3
 rusizi_bpr_eco,die_area_um2,54302.3
 rusizi_bpr_eco,eco_instances,113
 rusizi_bpr_eco,excepted_endpoints,168
 rusizi_bpr_eco,exceptions,14
-rusizi_bpr_eco,hold_slack_ns,0.005816
+rusizi_bpr_eco,hold_slack_ns,0.008185
 rusizi_bpr_eco,max_delays_ns,10.842
 rusizi_bpr_eco,period_ns,0.842
-rusizi_bpr_eco,power_mw,120.339
-rusizi_bpr_eco,setup_slack_ns,0.009575
+rusizi_bpr_eco,power_mw,120.427
+rusizi_bpr_eco,setup_slack_ns,0.014216
 rusizi_bpr_eco,synth_cells,76412
 rusizi_bpr_eco,timed_endpoints,46614
-rusizi_bpr_eco,wire_length_um,705856
+rusizi_bpr_eco,wire_length_um,700790
