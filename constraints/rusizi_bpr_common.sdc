@@ -42,5 +42,19 @@ set ring_scan_outputs [get_ports {scan_out[8]}]
 
 # Count port budgets from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival core_clk]
-set ring_outside [at_mean_arrival ring_clk]
+
+# Set a port's budget against an ideal edge moved to the registers' mean arrival, the
+# edge that the integration notes give the chip. A reference pin would launch and capture
+# at that register's own early or late arrival, about 20 ps either side of the mean at the
+# slow corner. A flow session that holds the slow and the fast corner takes -max from the
+# slow one and -min from the fast one.
+proc port_budget {command clock side budget ports} {
+  set mean 0.0
+  if {[info exists ::port_budget_corners]} {
+    set mean [mean_clock_arrival $clock [dict get $::port_budget_corners $side]]
+  } else {
+    set mean [mean_clock_arrival $clock]
+  }
+  set delay [expr {$command eq "set_input_delay" ? $budget + $mean : $budget - $mean}]
+  $command -clock $clock -$side $delay $ports
+}

@@ -15,17 +15,17 @@ set core_inputs [concat \
   [get_ports {job_valid job_data[*] result_ready}] $core_scan_inputs]
 set core_outputs [concat \
   [get_ports {fill_tready job_ready result_valid result_data[*]}] $core_scan_outputs]
-set_input_delay {*}$core_outside -max 5000 $core_inputs
-set_input_delay {*}$core_outside -min 0 $core_inputs
-set_output_delay {*}$core_outside -max 5000 $core_outputs
-set_output_delay {*}$core_outside -min 0 $core_outputs
+port_budget set_input_delay core_clk max 5000 $core_inputs
+port_budget set_input_delay core_clk min 0 $core_inputs
+port_budget set_output_delay core_clk max 5000 $core_outputs
+port_budget set_output_delay core_clk min 0 $core_outputs
 
 # Ring domain ports and chain 8
 set ring_all_inputs [concat $ring_inputs $ring_scan_inputs]
 set ring_all_outputs [concat $ring_outputs $ring_scan_outputs]
-set_input_delay {*}$ring_outside -max 5000 $ring_all_inputs
-set_input_delay {*}$ring_outside -min 0 $ring_all_inputs
-set_output_delay {*}$ring_outside -max 5000 $ring_all_outputs
-set_output_delay {*}$ring_outside -min 0 $ring_all_outputs
+port_budget set_input_delay ring_clk max 5000 $ring_all_inputs
+port_budget set_input_delay ring_clk min 0 $ring_all_inputs
+port_budget set_output_delay ring_clk max 5000 $ring_all_outputs
+port_budget set_output_delay ring_clk min 0 $ring_all_outputs
 
 source [file join [file dirname [info script]] rusizi_bpr_crossings.sdc]

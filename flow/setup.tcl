@@ -25,6 +25,10 @@ foreach {corner tag} {slow SS fast FF} {
   read_liberty -corner $corner $platform/lib/NLDM/fakeram7_64x256.lib
 }
 
+# Take the port budgets' mean clock arrival from the slow corner for -max and the fast
+# one for -min, since one session holds both
+set ::port_budget_corners {max slow min fast}
+
 # Cells kept out of mapping and repair, applied once a design is loaded
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 
