@@ -10,6 +10,7 @@ set final [expr {[info exists ::env(FINAL_DIR)] ? $::env(FINAL_DIR) : "$build/fi
 # only, since a setup or slew repair could resize cells of the frozen base
 set start [expr {[info exists ::env(START_DB)] ? $::env(START_DB) : "$build/route/routed.odb"}]
 set ::tree_record [expr {[info exists ::env(TREE_RECORD)] ? $::env(TREE_RECORD) : "$build/cts/clock_cells.txt"}]
+set ::spare_record [expr {[info exists ::env(SPARE_RECORD)] ? $::env(SPARE_RECORD) : "$build/place/spare_cells.txt"}]
 set ::hold_only [expr {[info exists ::env(REPAIRS)] && $::env(REPAIRS) eq "hold"}]
 
 # Read the constraints once the extraction is loaded: the port budgets count from the
@@ -55,6 +56,7 @@ proc time_step {database dir} {
 proc repair_step {database dir} {
   global build design platform filler_cells dont_use_cells
   source flow/clock_cells.tcl
+  source flow/spare_cells.tcl
   read_db $database
   set_dont_use $dont_use_cells
   source $platform/setRC.tcl
@@ -91,6 +93,7 @@ proc repair_step {database dir} {
   }
   hold_clock_tree 0
   check_clock_tree_cells $::tree_record
+  check_spare_cells $::spare_record
 
   # Place the new and resized cells only
   set locked {}
@@ -162,7 +165,7 @@ if {[info exists ::env(FINISH_STEP)]} {
 proc run_step {step database dir log} {
   global openroad
   puts "finish: $step $database"
-  if {[catch {exec env FINISH_STEP=$step STEP_DATABASE=$database STEP_DIR=$dir TREE_RECORD=$::tree_record REPAIRS=[expr {$::hold_only ? "hold" : "all"}] $openroad -no_init -exit [info script] > $log 2>@1}]} {
+  if {[catch {exec env FINISH_STEP=$step STEP_DATABASE=$database STEP_DIR=$dir TREE_RECORD=$::tree_record SPARE_RECORD=$::spare_record REPAIRS=[expr {$::hold_only ? "hold" : "all"}] $openroad -no_init -exit [info script] > $log 2>@1}]} {
     error "finish: the $step step failed, see $log"
   }
 }

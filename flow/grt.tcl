@@ -27,6 +27,7 @@ report_tns -min
 # again. Hold keeps 15 ps, because the first routed block lost up to 11 ps of hold from
 # these estimates to extraction; the post-route stage repairs what stays under 8 ps.
 source flow/clock_cells.tcl
+source flow/spare_cells.tcl
 global_route -start_incremental
 hold_clock_tree 1
 repair_design
@@ -34,6 +35,7 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 15 -max_buffer_percent 10
 hold_clock_tree 0
 check_clock_tree_cells $build/cts/clock_cells.txt
+check_spare_cells $build/place/spare_cells.txt
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repaired.rpt

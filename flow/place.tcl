@@ -15,13 +15,19 @@ set_global_routing_layer_adjustment M2-M7 0.25
 global_placement -density 0.60 -timing_driven -pad_left 1 -pad_right 1
 write_db $build/place/global.odb
 
-source flow/scan_stitch.tcl
-
 # Give every load of a constant its own tie cell beside it. Synthesis ties the zero result
 # bits and other constants to one cell, whose net then spans the die.
 set lvt [string map {VT ""} [lindex $vt_flavours 0]]
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_$lvt/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_$lvt/H
+
+# Add the spare islands after the tie repair, which would give each spare input a tie
+# cell of its own, and before the scan stitch, which takes the spare flops into the chains
+source flow/spares.tcl
+source flow/spare_cells.tcl
+write_spare_cells $build/place/spare_cells.txt $record
+
+source flow/scan_stitch.tcl
 
 # Buffer every port but the clocks, and repair slew, capacitance and fanout. Both modes hold
 # scan_en constant, so lift its case analysis while the repair sees its 11,000 loads.
@@ -35,6 +41,7 @@ set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_connect
 check_placement -verbose
+check_spare_cells $build/place/spare_cells.txt
 write_db $build/place/placed.odb
 
 # Report congestion from a global route, leaving out the unbuilt clock nets

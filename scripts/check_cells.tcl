@@ -27,6 +27,9 @@ say "Cells and outline of $odb"
 # the count, and fill and decap out of the area too: ASAP7 gives its decaps the fill class.
 set counts [dict create L 0 R 0 SL 0 other 0]
 set cell_area 0.0
+set spare_area 0.0
+set spare_kinds [dict create]
+set spare_islands [dict create]
 set macro_area 0.0
 set macros 0
 set left_out [dict create fill 0 decap 0 tap 0]
@@ -52,6 +55,11 @@ foreach inst [$block getInsts] {
     dict incr left_out tap
     continue
   }
+  if {[regexp {^spare_(\d+)_([a-z]+)} [$inst getName] -> island kind]} {
+    set spare_area [expr {$spare_area + $area}]
+    dict incr spare_kinds $kind
+    dict set spare_islands $island 1
+  }
   if {[regexp {_(L|R|SL)$} $name -> flavour]} {
     dict incr counts $flavour
   } else {
@@ -75,6 +83,17 @@ set slvt_share [expr {$cells ? 100.0 * [dict get $counts SL] / $cells : 100.0}]
 check slvt [expr {$cells > 0 && $slvt_share <= $slvt_limit}] \
   [format "%.1f%% of %d standard cells (fill, decap and tap cells left out), limit %.1f%%" $slvt_share $cells $slvt_limit]
 
+# Count the spare cells, which the standard cells above include
+set spares [tcl::mathop::+ 0 {*}[dict values $spare_kinds]]
+say ""
+say [format "  %-28s %8s" "Spare cells by kind" Count]
+foreach kind [lsort [dict keys $spare_kinds]] {
+  say [format "  %-28s %8d" $kind [dict get $spare_kinds $kind]]
+}
+say [format "  %-28s %8d in %d islands, %.1f um2" "Spares" $spares [dict size $spare_islands] $spare_area]
+say [format "  %-28s %8d" "Standard cells without spares" [expr {$cells - $spares}]]
+check spares [expr {$spares > 0}] [format "%d spare cells in %d islands, %.1f um2" $spares [dict size $spare_islands] $spare_area]
+
 # Report the utilization: standard cells with taps, and macros, over the core
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
@@ -97,6 +116,9 @@ check outline [expr {abs($ratio / 1.3 - 1.0) <= 0.01 && $height > $width}] \
 say ""
 figure slvt_share_pct [format %.2f $slvt_share]
 figure standard_cells $cells
+figure spare_cells $spares
+figure spare_islands [dict size $spare_islands]
+figure spare_area_um2 [format %.1f $spare_area]
 figure utilization_pct [format %.2f $utilization]
 figure core_area_um2 [format %.1f $core_area]
 figure die_width_um [format %.2f $width]
