@@ -7,16 +7,18 @@ read_sdc constraints/${design}_func.sdc
 source $platform/setRC.tcl
 file mkdir $build/cts $build/reports
 
-# Estimate clock wires as M5. The router puts them on M6 and M7, whose resistance is lower,
-# so the estimate errs towards more slew; the balance below was set on this estimate.
-set_routing_layers -signal M2-M7 -clock M5-M6
-set_wire_rc -clock -layer M5
+# Estimate clock wires on M6 and M7, where the router puts them
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_wire_rc -clock -layers {M6 M7}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set lvt [string map {VT ""} [lindex $vt_flavours 0]]
 set clock_buffer BUFx12f_ASAP7_75t_$lvt
 set sram_driver BUFx8_ASAP7_75t_$lvt
+
+# Clone the large clock gates next to their registers
+source flow/gate_clones.tcl
 
 # Take the SRAM clock pins off the register tree. Their branch is built after it.
 set srams {}
@@ -152,6 +154,7 @@ repair_clock_nets -max_wire_length 60
 # branch, and branches hold different numbers of them: on release 1.1 the latest leaf sat
 # behind two of them, 30 ps after the next latest.
 source flow/clock_cells.tcl
+source flow/spare_cells.tcl
 set repeaters 0
 set tree_repeaters {}
 foreach {name master} [clock_tree_cells] {
@@ -247,10 +250,7 @@ estimate_parasitics -placement
 # Delay the register tree at its root by one clock buffer at a time while the gated
 # registers arrive more than 12 ps after the ungated ones, at most three times. The
 # builder's delay buffers on the register trunk match the gates' subtrees as it estimates
-# them, and the tree held from repair keeps the gated registers later. The placement
-# estimate reads the gated registers 16 ps later against the ungated ones than the
-# extraction of the routed tree does (release 1.1: 18.4 ps late on the estimate before
-# the root buffer, 2.6 ps on the extraction), so that much is taken off first.
+# them, and the tree held from repair keeps the gated registers later.
 set gated_registers {}
 foreach gate $gates {
   lappend gated_registers {*}[registers_below [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]]
@@ -259,11 +259,10 @@ set register_root [get_cells clkbuf_regs_0_*]
 if {[llength $register_root] != 1} {
   error "cts: expected one root buffer of the register tree, found [llength $register_root]"
 }
-set estimate_bias 16.0
 for {set root_delays 0} {$root_delays < 3} {incr root_delays} {
   set late [expr {[mean_arrival $gated_registers] - [mean_arrival [registers_below [get_nets core_clk]]]}]
   puts [format "cts: gated registers arrive %.1f ps after the ungated ones with %d root delays" $late $root_delays]
-  if {$late - $estimate_bias <= 12.0} {
+  if {$late <= 12.0} {
     break
   }
   lassign [[sta::sta_to_db_inst $register_root] getLocation] x y
@@ -277,20 +276,44 @@ for {set root_delays 0} {$root_delays < 3} {incr root_delays} {
 set register_pins [get_pins -of_objects [get_cells -hier -filter "ref_name =~ SDF*"] -filter "name == CLK"]
 set sram_clock_pins [get_pins [lmap inst $srams {sram_pin $inst}]]
 
-# Delay the SRAM branch ahead of its trunk until it leads the registers by about 120 ps
-set lead_target 120.0
-set trunk_delays 0
-while 1 {
-  set lead [expr {[mean_arrival $register_pins] - [mean_arrival $sram_clock_pins]}]
-  puts [format "cts: SRAM branch leads the registers by %.1f ps with %d trunk delays" $lead $trunk_delays]
-  if {$lead < $lead_target + 15.0 || $trunk_delays >= 12} {
+# Mean early clock arrival, which the fast corner sets
+proc mean_early_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_min_rise]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+# Bring the SRAM branch's lead over the registers into the plan's range, 50 ps at the
+# fast corner to 200 ps at the slow one, aiming 10 ps inside the floor. A lead under the
+# floor delays every register behind the port buffer, one clock buffer at a time; a lead
+# over the ceiling delays the SRAM trunk.
+set lead_floor 60.0
+set lead_ceiling 185.0
+set trunk_buffer [get_cells sram_clk_trunk_buffer*]
+if {[llength $trunk_buffer] != 1} {
+  error "cts: expected one SRAM trunk buffer, found [llength $trunk_buffer]"
+}
+set trunk_input [get_full_name $trunk_buffer]/A
+set port_net [net_of $trunk_input]
+for {set lead_delays 0} {$lead_delays < 6} {incr lead_delays} {
+  set fast_lead [expr {[mean_early_arrival $register_pins] - [mean_early_arrival $sram_clock_pins]}]
+  set slow_lead [expr {[mean_arrival $register_pins] - [mean_arrival $sram_clock_pins]}]
+  puts [format "cts: SRAM branch leads the registers by %.1f ps (fast) and %.1f ps (slow) with %d delays" \
+    $fast_lead $slow_lead $lead_delays]
+  if {$fast_lead < $lead_floor && $slow_lead < $lead_ceiling - 20.0} {
+    set loads [lsearch -all -inline -not -glob [net_loads $port_net] sram_clk_*]
+    insert_buffer -buffer_cell $clock_buffer -net $port_net -load_pins $loads \
+      -location [list $port_x [expr {4.0 + 2.0 * $lead_delays}]] \
+      -buffer_name register_lead_delay -net_name register_lead_delay
+  } elseif {$slow_lead > $lead_ceiling} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_$lvt -net [net_of $trunk_input] -load_pins [list $trunk_input] \
+      -location [list $port_x [expr {30.0 - 2.0 * ($lead_delays + 1)}]] \
+      -buffer_name sram_clk_delay_buffer -net_name sram_clk_delay
+  } else {
     break
   }
-  incr trunk_delays
-  set trunk_input [driver_input [lindex $feet 0]]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_$lvt -net [net_of $trunk_input] -load_pins [list $trunk_input] \
-    -location [list $port_x [expr {30.0 - 2.0 * $trunk_delays}]] \
-    -buffer_name sram_clk_delay_buffer_$trunk_delays -net_name sram_clk_delay$trunk_delays
   detailed_placement
   global_connect
   estimate_parasitics -placement
@@ -327,6 +350,7 @@ detailed_placement
 global_connect
 check_placement -verbose
 check_clock_tree_cells $build/cts/clock_cells.txt
+check_spare_cells $build/place/spare_cells.txt
 estimate_parasitics -placement
 write_db $build/cts/cts.odb
 

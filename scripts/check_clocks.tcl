@@ -4,6 +4,8 @@ set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/rusizi_bpr"
 set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$build/final/final.odb"}]
 set limit [expr {[info exists ::env(LIMIT_PS)] ? double($::env(LIMIT_PS)) : 60.0}]
 set report_file $build/reports/clocks.rpt
+set sram_lead_floor 50.0
+set sram_lead_ceiling 200.0
 source [file join [file dirname [info script]] check_items.tcl]
 
 # Time each mode in an OpenROAD session of its own, so that no constraint of one mode
@@ -67,7 +69,7 @@ set report [open $report_file a]
 say ""
 say "Mode $mode"
 
-# Extract where the database is routed, else estimate clock wires on M5 as the tree stage does
+# Extract where the database is routed, else estimate clock wires on M6 and M7 as the tree stage does
 set routed 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -90,9 +92,9 @@ if {$routed} {
   say "Parasitics extracted from the routed wires"
 } else {
   source $platform/setRC.tcl
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock -layers {M6 M7}
   estimate_parasitics -placement
-  say "Parasitics estimated from placement, clock wires on M5"
+  say "Parasitics estimated from placement, clock wires on M6 and M7"
 }
 
 # Walk a clock from its sources through buffers, inverters and clock gates. Each pin
@@ -390,8 +392,19 @@ foreach scene_name {slow fast} {
   set times [lmap pin $srams {latency $pin core_clk $scene_name}]
   if {[llength $srams] && "" ni $times && [dict exists $means core_clk]} {
     lassign [summary $times] least mean most
+    set lead [expr {[dict get $means core_clk] - $mean}]
     say [format "  SRAM clock pins: %d, latency %.1f to %.1f ps (mean %.1f, spread %.1f), lead over the register mean %.1f ps" \
-      [llength $times] $least $most $mean [expr {$most - $least}] [expr {[dict get $means core_clk] - $mean}]]
+      [llength $times] $least $most $mean [expr {$most - $least}] $lead]
+
+    # Hold the lead within the plan's range: its floor keeps SRAM input hold at the fast
+    # corner, its ceiling SRAM input setup at the slow one
+    if {$scene_name eq "fast"} {
+      check sram/lead/$mode/$scene_name [expr {$lead >= $sram_lead_floor}] \
+        [format "lead %.1f ps, floor %.1f ps" $lead $sram_lead_floor]
+    } else {
+      check sram/lead/$mode/$scene_name [expr {$lead <= $sram_lead_ceiling}] \
+        [format "lead %.1f ps, ceiling %.1f ps" $lead $sram_lead_ceiling]
+    }
   } else {
     check sram/latency/$mode/$scene_name 0 "[llength $srams] SRAM clock pins, not every one reached by core_clk"
   }

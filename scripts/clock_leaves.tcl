@@ -27,7 +27,7 @@ if {$spef eq "global_route"} {
   read_spef -corner slow $spef
   read_spef -corner fast $spef
 } else {
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock -layers {M6 M7}
   estimate_parasitics -placement
 }
 
