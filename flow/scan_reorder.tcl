@@ -79,21 +79,38 @@ proc behind_gate {net} {
   return 0
 }
 
-# Pick a chain end among leaves: the one nearest its end of the chain whose arrival lies
-# within 8 ps of the port registers' mean, ungated leaves first, else the nearest in
-# arrival. Gated branches moved by up to 45 ps between the tree and the routed block.
-proc pick_end {names offsets gated} {
+# Pick a chain end among leaves: of those whose arrival lies within 8 ps of the port
+# registers' mean, ungated leaves first, the one nearest the chain's scan pin, else the
+# nearest in arrival. Gated branches moved by up to 45 ps between the tree and the routed
+# block. An end far from its pin adds a long wire to the port's budget.
+proc pick_end {names offsets gated distances} {
   foreach allow_gated {0 1} {
-    foreach name $names offset $offsets gate $gated {
-      if {$offset <= 8.0 && (!$gate || $allow_gated)} {
-        return $name
+    set best ""
+    foreach name $names offset $offsets gate $gated distance $distances {
+      if {$offset <= 8.0 && (!$gate || $allow_gated) && ($best eq "" || $distance < $best_distance)} {
+        set best $name
+        set best_distance $distance
       }
+    }
+    if {$best ne ""} {
+      return $best
     }
   }
   lindex $names [lsearch -exact -real $offsets [tcl::mathfunc::min {*}$offsets]]
 }
 
-proc leaf_order {flops target label} {
+proc distance_to {inst point} {
+  lassign [$inst getLocation] x y
+  expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}
+}
+
+proc leaf_distance {flops point} {
+  tcl::mathfunc::min {*}[lmap flop $flops {distance_to $flop $point}]
+}
+
+# Order a chain's flops by leaf, with its head leaf near the scan input pin and its tail
+# leaf near the scan output pin, and the flop nearest each pin at the chain's end
+proc leaf_order {flops target label in_point out_point} {
   set leaves [dict create]
   foreach flop $flops {
     dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
@@ -110,16 +127,29 @@ proc leaf_order {flops target label} {
     dict set gated $name [behind_gate [[[lindex $flops_on_leaf 0] findITerm CLK] getNet]]
   }
 
-  # Take the tail from the chain's end, then the head from its start
-  set reversed [lreverse $names]
-  set tail [pick_end $reversed [lmap name $reversed {dict get $offsets $name}] [lmap name $reversed {dict get $gated $name}]]
+  # Take the tail near the scan output, then the head near the scan input
+  set tail [pick_end $names [lmap name $names {dict get $offsets $name}] [lmap name $names {dict get $gated $name}] \
+    [lmap name $names {leaf_distance [dict get $leaves $name] $out_point}]]
   set rest [lsearch -all -inline -not -exact $names $tail]
-  set head [pick_end $rest [lmap name $rest {dict get $offsets $name}] [lmap name $rest {dict get $gated $name}]]
+  set head [pick_end $rest [lmap name $rest {dict get $offsets $name}] [lmap name $rest {dict get $gated $name}] \
+    [lmap name $rest {leaf_distance [dict get $leaves $name] $in_point}]]
   set middle [lsearch -all -inline -not -exact $rest $head]
   puts [format "scan_reorder: %s head leaf %s at %.1f ps%s, tail leaf %s at %.1f ps%s from the port mean" \
     $label $head [dict get $offsets $head] [expr {[dict get $gated $head] ? " (gated)" : ""}] \
     $tail [dict get $offsets $tail] [expr {[dict get $gated $tail] ? " (gated)" : ""}]]
-  concat [dict get $leaves $head] {*}[lmap name $middle {dict get $leaves $name}] [dict get $leaves $tail]
+  set head_flops [lsort -command [list by_distance $in_point] [dict get $leaves $head]]
+  set tail_flops [lreverse [lsort -command [list by_distance $out_point] [dict get $leaves $tail]]]
+  concat $head_flops {*}[lmap name $middle {dict get $leaves $name}] $tail_flops
+}
+
+proc by_distance {point first second} {
+  expr {[distance_to $first $point] < [distance_to $second $point] ? -1 : [distance_to $first $point] > [distance_to $second $point] ? 1 : 0}
+}
+
+proc pin_point {name} {
+  global block
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 for {set index 0} {$index < 9} {incr index} {
@@ -149,7 +179,8 @@ for {set index 0} {$index < 9} {incr index} {
   }
 
   # Keep a synchronizer's first stage off the chain's end
-  set order [leaf_order $flops [dict get $port_arrival [expr {$index == 8 ? "ring" : "core"}]] "chain $index"]
+  set order [leaf_order $flops [dict get $port_arrival [expr {$index == 8 ? "ring" : "core"}]] "chain $index" \
+    [pin_point "scan_in\[$index\]"] [pin_point "scan_out\[$index\]"]]
   if {[string match *_sync.stage* [[lindex $order end] getName]]} {
     set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
   }
