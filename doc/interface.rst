@@ -733,3 +733,104 @@ ECO revision with ``--revision eco``.
    * - 10
      - Job vectors at both ends of the vector range, where a clamped
        candidate repeats the incumbent
+
+Metal-only revision
+-------------------
+
+The metal-only revision (sign-off name ``rusizi_bpr_metal``) is built on the
+ECO revision and adds one field to the result, LAST_MOVE, which tells you the
+last pass of the job that moved a vector. Everything that this document says
+of the ECO revision holds for it, and the ports, registers and cycle counts
+are the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``result_data`` bits
+     - Field
+   * - 65:0
+     - As in `Result port`_
+   * - 68:66
+     - LAST_MOVE, unsigned, 0 to 4
+   * - 95:69
+     - Zero
+
+Last move
+~~~~~~~~~
+
+LAST_MOVE is the number of the last pass of the job in which a candidate
+with index 1 to 8 replaced the running best under the ECO revision's compare
+(see `Running best`_). It is 0 when no such candidate replaced it in any
+pass. The centre that starts the running best in each integer step is
+candidate 0 and never counts. A replacement on equal cost by the shorter code
+counts like one on lower cost.
+
+A replacement counts for the pass in which its candidate was evaluated. This
+includes the quarter step's candidate 8, the last candidate of its pass, even
+though its compare is made while the block is already preparing the next
+pass. With a pass cap of 2, a job in which only that candidate of pass 1
+replaced the running best gives 1.
+
+A candidate at the incumbent's vector has the same cost and code length, so
+it never replaces the incumbent. Every replacement that counts therefore moves
+the refined list's vector, and LAST_MOVE never exceeds the pass cap.
+
+LAST_MOVE starts at 0 when a job is accepted and is sent with the rest of the
+result. While a result waits under back-pressure, its LAST_MOVE holds, even
+when the next job is accepted and runs. A core reset clears the result
+port with the rest of the core. A job that a core reset interrupts gives no
+result, so the first result after the reset carries only the replacements of
+its own job. A ring reset does not change the field.
+
+Metal-only test cases
+~~~~~~~~~~~~~~~~~~~~~
+
+Every case set in ``tests/cases`` has a ``.results_metal.hex`` with the
+metal-only revision's results, and the case set ``metal_last_move`` holds the
+LAST_MOVE cases. The metal-only testbench checks every result against the
+``.results_metal.hex`` of its set and runs ``metal_last_move`` in
+``+test=directed``. The reference model gives the revision with
+``--revision metal``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Jobs
+     - Case
+     - LAST_MOVE
+   * - 0
+     - Pass cap 2. Only the quarter step's candidate 8 of pass 1 replaces
+       the running best.
+     - 1
+   * - 1
+     - Pass cap 4. No candidate replaces the running best.
+     - 0
+   * - 2 to 5
+     - Pass caps 1 to 4. The quarter step's candidate 8 of the last pass
+       replaces the running best. At pass caps 2 to 4 it is the only
+       replacement of that pass, and an earlier pass has one too.
+     - 1 to 4
+   * - 6
+     - Flat windows at lambda 0, where every replacement is on equal cost by
+       the shorter code. The last one is in pass 4.
+     - 4
+   * - 7
+     - Flat windows at a lambda below 1. An equal-cost replacement by the
+       shorter code comes in a later pass than the last replacement on lower
+       cost.
+     - 4
+   * - 8
+     - Pass cap 2. The integer step's candidate 1 replaces the running best
+       in pass 1.
+     - 1
+   * - 9
+     - Pass cap 1. No candidate replaces the running best.
+     - 0
+
+After the case sets, ``+test=directed`` holds the result of job 5 under
+back-pressure until job 8 has been accepted and has run to its end, and
+checks at every transfer edge that the waiting result does not change. It
+then resets the core 200, 400, 560 and 700 window rows after job 8 is
+accepted, which is three times in pass 1 after its replacement and once in
+pass 2. After each reset the fill and job sources send job 9 in place of
+job 8, and its result must give 0.

@@ -15,7 +15,7 @@ fail() {
 
 # Check the tools and inputs
 command -v patch > /dev/null 2>&1 || fail "patch is not installed"
-for item in rtl tb sim tests/cases design.json $patches; do
+for item in rtl tb sim model tests/cases design.json $patches; do
   [ -e "$item" ] || fail "missing $item"
 done
 
@@ -27,8 +27,8 @@ fi
 mkdir -p "$dest/tests" || fail "cannot create $dest"
 
 # Copy the frozen sources
-echo "eco_apply: copying rtl, tb, sim, tests/cases and design.json to $dest"
-cp -R rtl tb sim design.json "$dest/" || fail "copy failed"
+echo "eco_apply: copying rtl, tb, sim, model, tests/cases and design.json to $dest"
+cp -R rtl tb sim model design.json "$dest/" || fail "copy failed"
 cp -R tests/cases "$dest/tests/" || fail "copy failed"
 echo "$(git rev-parse --short HEAD 2>/dev/null || echo unknown)" > "$dest/$marker"
 
