@@ -4,6 +4,9 @@ DESIGN := rusizi_bpr
 BUILD := build/$(DESIGN)
 ECO_BUILD := build/$(DESIGN)_eco
 ECO_SRC := $(ECO_BUILD)/src
+METAL_BUILD := build/$(DESIGN)_metal
+METAL_SRC := $(METAL_BUILD)/src
+METAL_PATCHES := eco/rtl.patch eco/tb.patch eco/metal_rtl.patch eco/metal_tb.patch
 THREADS := 8
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -18,7 +21,7 @@ OPENROAD ?= openroad
 SIGNOFF ?= signoff
 PYTHON_EXE ?= python3
 
-.PHONY: all release base-release eco-release eco-unit synth synth-modules floorplan sources place cts grt route finish gds views signoff base-signoff eco-signoff check-floorplan check-clocks clock-leaves check-cells eco-ready early function turnaround scan-sim reset-sim trace-digests trace-check eco eco-src eco-bench base-views eco-views eco-cases eco-synth gate-equiv ci picture clean FORCE
+.PHONY: all release base-release eco-release metal-release eco-unit synth synth-modules floorplan sources place cts grt route finish gds views signoff base-signoff eco-signoff check-floorplan check-clocks clock-leaves unit-regions check-cells eco-ready early function turnaround scan-sim reset-sim trace-digests trace-check eco eco-src eco-bench base-views eco-views metal-views eco-cases metal-cases metal-bench eco-synth gate-equiv ci picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -78,11 +81,11 @@ run_stage = mkdir -p $(BUILD)/logs && $(STAGE_ENV) $(OPENROAD) -no_init -exit $(
 COMMON_TCL := flow/setup.tcl $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS := $(BUILD)/synth/1_synth.v $(COMMON_TCL) flow/scan_swap.tcl flow/floorplan.tcl flow/pins.tcl
 PDN_INPUTS := $(BUILD)/floorplan/inputs.key $(COMMON_TCL) flow/pdn.tcl
-PLACE_INPUTS := $(BUILD)/pdn/inputs.key $(COMMON_TCL) flow/place.tcl flow/scan_stitch.tcl
-CTS_INPUTS := $(BUILD)/place/inputs.key $(COMMON_TCL) flow/cts.tcl flow/scan_reorder.tcl flow/port_registers.tcl flow/clock_cells.tcl
-GRT_INPUTS := $(BUILD)/cts/inputs.key $(COMMON_TCL) flow/grt.tcl flow/clock_cells.tcl
+PLACE_INPUTS := $(BUILD)/pdn/inputs.key $(COMMON_TCL) flow/place.tcl flow/spares.tcl flow/spare_cells.tcl flow/scan_stitch.tcl
+CTS_INPUTS := $(BUILD)/place/inputs.key $(COMMON_TCL) flow/cts.tcl flow/scan_reorder.tcl flow/port_registers.tcl flow/clock_cells.tcl flow/spare_cells.tcl
+GRT_INPUTS := $(BUILD)/cts/inputs.key $(COMMON_TCL) flow/grt.tcl flow/clock_cells.tcl flow/spare_cells.tcl
 ROUTE_INPUTS := $(BUILD)/grt/inputs.key $(COMMON_TCL) flow/route.tcl
-FINISH_INPUTS := $(BUILD)/route/inputs.key $(COMMON_TCL) flow/finish.tcl flow/clock_cells.tcl flow/eco_route.tcl flow/eco_finish.tcl
+FINISH_INPUTS := $(BUILD)/route/inputs.key $(COMMON_TCL) flow/finish.tcl flow/clock_cells.tcl flow/spare_cells.tcl flow/eco_route.tcl flow/eco_finish.tcl
 
 floorplan: $(BUILD)/pdn/pdn.odb
 
@@ -192,13 +195,16 @@ define views_of
 	ls -l $(1)/views
 endef
 
-views: base-views eco-views
+views: base-views eco-views metal-views
 
 base-views: $(BUILD)/final/final.gds
 	$(call views_of,$(BUILD),build/signoff/full/report.json)
 
 eco-views: $(ECO_BUILD)/final/final.gds
 	$(call views_of,$(ECO_BUILD),build/signoff/eco/report.json)
+
+metal-views: $(METAL_BUILD)/final/final.gds
+	$(call views_of,$(METAL_BUILD),build/signoff/metal/report.json)
 
 # Sign-off of the routed block: the command's checks, then the own checks of the layout.
 # Every check runs, and the target fails if any of them does. The command writes its
@@ -220,13 +226,13 @@ define signoff_of
 	exit $$status
 endef
 
-signoff: base-signoff eco-signoff
+signoff: base-signoff eco-signoff metal-signoff
 
 # Release: each revision judged again with the release bars, which compare its figures
 # with the record that its sign-off wrote (the command takes --release and --record only
 # in runs of their own), and then the views of both, which are checked against the
 # sign-off reports
-release: base-release eco-release
+release: base-release eco-release metal-release
 	$(MAKE) --no-print-directory views
 
 base-release: base-signoff
@@ -234,6 +240,9 @@ base-release: base-signoff
 
 eco-release: eco-signoff
 	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml --release -j $(THREADS) --out build/signoff/release_eco
+
+metal-release: metal-signoff
+	$(SIGNOFF) run signoff/$(DESIGN)_metal.toml --release -j $(THREADS) --out build/signoff/release_metal
 
 BASE_CHECK_ENV := $(STAGE_ENV) OPENROAD=$(OPENROAD) ODB=$(BUILD)/final/final.odb
 
@@ -263,12 +272,23 @@ eco-src:
 eco-bench:
 	ECO_SRC=$(ECO_SRC) ECO_BENCH_BUILD=$(ECO_BUILD)/bench THREADS=$(THREADS) sh eco/run_bench.sh
 
+# The metal-only revision's testbench runs on its patched RTL
+metal-bench:
+	ECO_SRC=$(METAL_SRC) ECO_BENCH_BUILD=$(METAL_BUILD)/bench ECO_PATCHES="$(METAL_PATCHES)" THREADS=$(THREADS) sh eco/run_bench.sh
+
 eco-unit:
 	THREADS=$(THREADS) sh eco/unit_run.sh
 
 eco-cases:
 	$(PYTHON_EXE) model/make_cases.py
 	$(PYTHON_EXE) model/make_eco_cases.py
+
+# Metal-only revision cases: a copy of model/ patched with eco/metal_model.patch writes the
+# metal_last_move set and the .results_metal.hex of every case set, after checking the
+# stored base and ECO results (run eco-cases first when those change)
+metal-cases:
+	ECO_PATCHES=eco/metal_model.patch sh eco/apply.sh $(METAL_BUILD)/cases_src
+	$(PYTHON_EXE) model/make_metal_cases.py --model $(METAL_BUILD)/cases_src/model
 
 $(ECO_BUILD)/synth/sources.key: FORCE
 	$(call stage_key,$(SYNTH_INPUTS) $(wildcard tb/*.sv tests/cases/*) design.json eco/rtl.patch eco/tb.patch eco/apply.sh,$(NETLIST_FORM))
@@ -286,7 +306,7 @@ $(ECO_BUILD)/synth/1_synth.v: $(ECO_BUILD)/synth/sources.key
 eco-synth: $(ECO_BUILD)/synth/1_synth.v
 
 $(ECO_BUILD)/eco/inputs.key: $(ECO_BUILD)/synth/1_synth.v $(BUILD)/final/final.odb FORCE
-	$(call stage_key,$(ECO_BUILD)/synth/1_synth.v $(BUILD)/final/final.odb $(COMMON_TCL) flow/eco_cone.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_finish.tcl flow/finish.tcl flow/clock_cells.tcl)
+	$(call stage_key,$(ECO_BUILD)/synth/1_synth.v $(BUILD)/final/final.odb $(COMMON_TCL) flow/eco_cone.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_finish.tcl flow/finish.tcl flow/clock_cells.tcl flow/spare_cells.tcl $(BUILD)/place/spare_cells.txt)
 
 $(ECO_BUILD)/final/final.odb: $(ECO_BUILD)/eco/inputs.key
 	mkdir -p $(ECO_BUILD)/logs
@@ -294,7 +314,7 @@ $(ECO_BUILD)/final/final.odb: $(ECO_BUILD)/eco/inputs.key
 	  $(ECO_ENV) $(OPENROAD) -no_init -exit flow/eco_cone.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_cone.log
 	$(ECO_ENV) $(OPENROAD) -no_init -exit flow/eco.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco.log
 	$(ECO_ENV) OPENROAD=$(OPENROAD) $(OPENROAD) -no_init -exit flow/eco_route.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_route.log
-	$(ECO_ENV) OPENROAD=$(OPENROAD) START_DB=$(ECO_BUILD)/eco/routed.odb TREE_RECORD=$(ECO_BUILD)/eco/clock_cells.txt REPAIRS=hold \
+	$(ECO_ENV) OPENROAD=$(OPENROAD) START_DB=$(ECO_BUILD)/eco/routed.odb TREE_RECORD=$(ECO_BUILD)/eco/clock_cells.txt SPARE_RECORD=$(BUILD)/place/spare_cells.txt REPAIRS=hold \
 	  $(OPENROAD) -no_init -exit flow/finish.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_finish.log
 
 eco: $(ECO_BUILD)/final/final.gds
@@ -317,6 +337,11 @@ check-cells:
 # by default the final one with its parasitics (ODB picks another)
 clock-leaves:
 	$(STAGE_ENV) $(OPENROAD) -no_init -exit scripts/clock_leaves.tcl
+
+# Cell placement of each unit against its floorplan region, on the final database
+# (ODB picks another)
+unit-regions:
+	$(STAGE_ENV) $(OPENROAD) -no_init -exit scripts/unit_regions.tcl
 
 # ECO readiness of a final database (ODB picks another, SPEF its parasitics)
 eco-ready:
@@ -369,7 +394,7 @@ trace-digests:
 trace-check:
 	python3 scripts/trace_digest.py --check
 
-ci: function trace-check turnaround reset-sim check-floorplan early scan-sim
+ci: function trace-check turnaround reset-sim metal-bench check-floorplan early scan-sim
 
 # Small layout picture of the routed block for the README
 picture: $(BUILD)/final/final.odb
