@@ -21,7 +21,7 @@ OPENROAD ?= openroad
 SIGNOFF ?= signoff
 PYTHON_EXE ?= python3
 
-.PHONY: all release base-release eco-release metal-release eco-unit synth synth-modules floorplan sources place cts grt route finish gds views signoff base-signoff eco-signoff check-floorplan check-clocks clock-leaves unit-regions check-cells eco-ready early function turnaround scan-sim reset-sim trace-digests trace-check eco eco-src eco-bench base-views eco-views metal-views eco-cases metal-cases metal-bench eco-synth gate-equiv ci picture clean FORCE
+.PHONY: all release base-release eco-release metal-release eco-unit synth synth-modules floorplan sources place cts grt route finish gds views signoff base-signoff eco-signoff check-floorplan check-clocks clock-leaves unit-regions spare-selftest check-cells eco-ready early function turnaround scan-sim reset-sim trace-digests trace-check eco eco-src eco-bench base-views eco-views metal-views eco-cases metal-cases metal-bench eco-synth gate-equiv ci picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -326,6 +326,10 @@ $(ECO_BUILD)/final/final.gds: $(ECO_BUILD)/final/final.odb
 check-floorplan: $(BUILD)/place/placed.odb
 	$(STAGE_ENV) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
+# The spare check, once on a placed database with a spare resized and one removed
+spare-selftest: $(BUILD)/place/placed.odb
+	$(STAGE_ENV) ODB=$< $(OPENROAD) -no_init -exit tests/spares/resized_spare.tcl
+
 # Clock tree and cell mix of a layout database, by default the final one (ODB picks another)
 check-clocks:
 	$(STAGE_ENV) OPENROAD=$(OPENROAD) $(OPENROAD) -no_init -exit scripts/check_clocks.tcl
@@ -394,7 +398,7 @@ trace-digests:
 trace-check:
 	python3 scripts/trace_digest.py --check
 
-ci: function trace-check turnaround reset-sim metal-bench check-floorplan early scan-sim
+ci: function trace-check turnaround reset-sim metal-bench check-floorplan spare-selftest early scan-sim
 
 # Small layout picture of the routed block for the README
 picture: $(BUILD)/final/final.odb

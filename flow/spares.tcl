@@ -58,6 +58,7 @@ foreach {name box} $regions {
   lassign $box x0 y0 x1 y1
   set columns [expr {max(1, round(($x1 - $x0) / $spare_pitch))}]
   set rows [expr {max(1, round(($y1 - $y0) / $spare_pitch))}]
+  puts [format "spares: %s from (%.1f %.1f) to (%.1f %.1f) um, %d by %d islands" $name $x0 $y0 $x1 $y1 $columns $rows]
   for {set row 0} {$row < $rows} {incr row} {
     for {set column 0} {$column < $columns} {incr column} {
       lappend islands [list $name \
