@@ -64,6 +64,11 @@ proc repair_step {database dir} {
   read_spef -corner slow $dir/timed.spef
   read_spef -corner fast $dir/timed.spef
   read_constraints
+
+  # Estimate every net that a repair edits from its placement. Otherwise an edited net
+  # keeps its extracted wire: a driver whose far loads move behind a new buffer stays
+  # slow, and hold behind it read 11.9 ps better than on the routed result.
+  est::set_parasitics_src placement
   set block [ord::get_db_block]
 
   # Free the fill, ahead of the global router's incremental mode, which would follow
