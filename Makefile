@@ -21,7 +21,7 @@ OPENROAD ?= openroad
 SIGNOFF ?= signoff
 PYTHON_EXE ?= python3
 
-.PHONY: all release base-release eco-release metal-release eco-unit synth synth-modules floorplan sources place cts grt route finish gds views signoff base-signoff eco-signoff check-floorplan check-clocks clock-leaves unit-regions spare-selftest check-cells eco-ready early function turnaround scan-sim reset-sim trace-digests trace-check eco eco-src eco-bench base-views eco-views metal-views eco-cases metal-cases metal-bench eco-synth gate-equiv ci picture clean FORCE
+.PHONY: all release base-release eco-release metal-release eco-unit synth synth-modules floorplan sources place cts grt route finish gds views signoff base-signoff eco-signoff check-floorplan check-clocks clock-leaves unit-regions spare-selftest check-cells eco-ready early function turnaround scan-sim reset-sim trace-digests trace-check eco eco-src eco-bench base-views eco-views metal-views views-selftest eco-cases metal-cases metal-bench eco-synth gate-equiv ci picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -178,8 +178,9 @@ endef
 # Hand-off views of a build folder: GDS, abstract, netlist, parasitics of each corner, and
 # a timing model and a plain SDC of each mode and corner, each in a session of its own. The
 # func sessions extract the parasitics that the others read. OpenSTA alone then times the
-# views, and the target fails where a worst slack differs from the sign-off report by more
-# than 1 ps.
+# views against sign-off (worst slacks within 1 ps, every port's setup and hold within
+# 0.01 ps), and times each timing model in a wrapper against the netlist under the
+# conditions that the model was written in.
 VIEW_CORNERS := slow typical fast
 
 define views_of
@@ -205,6 +206,15 @@ eco-views: $(ECO_BUILD)/final/final.gds
 
 metal-views: $(METAL_BUILD)/final/final.gds
 	$(call views_of,$(METAL_BUILD),build/signoff/metal/report.json)
+
+# Each comparison of the views check once on bad inputs, which it must reject: a plain SDC
+# with one output budget 5 ps later, sign-off's table without one input, models with one
+# arc moved and one removed, and constraints that the plain SDC cannot carry. It needs the
+# base's views (make base-views) and its sign-off folder.
+views-selftest:
+	$(PYTHON_EXE) scripts/check_views.py --selftest --report build/signoff/full/report.json \
+	  --database $(BUILD)/final/final.odb --views $(BUILD)/views --logs $(BUILD)/logs/views_selftest \
+	  --jobs $(THREADS) --openroad $(OPENROAD)
 
 # Sign-off of the routed block: the command's checks, then the own checks of the layout.
 # Every check runs, and the target fails if any of them does. The command writes its
@@ -233,7 +243,7 @@ signoff: base-signoff eco-signoff metal-signoff
 # in runs of their own), and then the views of both, which are checked against the
 # sign-off reports
 release: base-release eco-release metal-release
-	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory views views-selftest
 
 base-release: base-signoff
 	$(SIGNOFF) run signoff/$(DESIGN).toml --release -j $(THREADS) --out build/signoff/release

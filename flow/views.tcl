@@ -13,17 +13,10 @@ set_thread_count $::env(THREADS)
 file mkdir $build/views
 puts "views: mode $mode, corner $corner ($tag)"
 
-# Read the routed block and the Liberty of this corner alone
-read_db $build/final/final.odb
+# Read the Liberty of this corner alone and the routed block
 source $platform/liberty_suppressions.tcl
-source scripts/view_liberty.tcl
-read_view_liberty $platform $tag $::env(ASAP7_USE_VT)
-
-# Time the built tree with the clock ports undriven, since the model would count their
-# driving cell into every arc (a later set_drive leaves a driving cell in place)
-set ::clock_tree_built 1
-set ::views_undriven_clocks 1
-read_sdc constraints/${design}_$mode.sdc
+source scripts/view_session.tcl
+read_view_design $platform $tag $::env(ASAP7_USE_VT) $design $build/final/final.odb
 
 # Extract and write the parasitics in mode func, and read them back: on its own the
 # extraction leaves the timer's nets without wires. The kit has one set of extraction
@@ -32,6 +25,14 @@ if {$mode eq "func"} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $spef
 }
+read_spef $spef
+
+# Time the built tree with the clock ports undriven, since the model would count their
+# driving cell into every arc (a later set_drive leaves a driving cell in place). The
+# parasitics come first, so that the port budgets' mean arrival counts the wires, and
+# are read again after the SDC's loads.
+set ::views_undriven_clocks 1
+constrain_view constraints/${design}_$mode.sdc
 read_spef $spef
 
 # Write the timing model, whose clock pins carry the tree's insertion as clock tree paths
