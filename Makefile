@@ -21,7 +21,7 @@ OPENROAD ?= openroad
 SIGNOFF ?= signoff
 PYTHON_EXE ?= python3
 
-.PHONY: all release base-release eco-release metal-release eco-unit synth synth-modules floorplan sources place cts grt route finish gds views signoff base-signoff eco-signoff check-floorplan check-clocks clock-leaves unit-regions spare-selftest check-cells eco-ready early function turnaround scan-sim reset-sim trace-digests trace-check eco eco-src eco-bench base-views eco-views metal-views views-selftest eco-cases metal-cases metal-bench eco-synth gate-equiv ci picture clean FORCE
+.PHONY: all release base-release eco-release metal-release eco-unit synth synth-modules floorplan sources place cts grt route finish gds views signoff base-signoff eco-signoff check-floorplan check-clocks clock-leaves unit-regions sram-hold-buffers spare-selftest check-cells eco-ready early function turnaround scan-sim reset-sim trace-digests trace-check eco eco-src eco-bench base-views eco-views metal-views views-selftest eco-cases metal-cases metal-bench eco-synth gate-equiv ci picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -351,6 +351,10 @@ check-cells:
 # by default the final one with its parasitics (ODB picks another)
 clock-leaves:
 	$(STAGE_ENV) $(OPENROAD) -no_init -exit scripts/clock_leaves.tcl
+
+# Hold buffers in front of the SRAM inputs of a final database (ODB picks another)
+sram-hold-buffers:
+	$(STAGE_ENV) $(OPENROAD) -no_init -exit scripts/sram_hold_buffers.tcl
 
 # Cell placement of each unit against its floorplan region, on the final database
 # (ODB picks another)
