@@ -414,10 +414,11 @@ trace-check:
 
 ci: function trace-check turnaround reset-sim metal-bench check-floorplan spare-selftest early scan-sim
 
-# Small layout picture of the routed block for the README
+# Small layout pictures of the routed block and of its spare islands for the README
 picture: $(BUILD)/final/final.odb
 	ODB=$< IMAGE=$(BUILD)/final/routed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/picture.tcl
 	convert $(BUILD)/final/routed.png -resize 480x -colors 32 runs/routed.png
+	ODB=$< IMAGE=runs/spares.png $(OPENROAD) -no_init -exit scripts/spare_picture.tcl
 
 clean:
 	rm -rf $(BUILD)
