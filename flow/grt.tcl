@@ -3,9 +3,6 @@
 source flow/setup.tcl
 read_db $build/cts/cts.odb
 set_dont_use $dont_use_cells
-set ::clock_tree_built 1
-read_sdc constraints/${design}_func.sdc
-keep_compare_margin
 source $platform/setRC.tcl
 file mkdir $build/grt $build/reports
 
@@ -17,6 +14,14 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 30 -verbose \
   -congestion_report_file $build/reports/grt_congestion.rpt
+
+# Read the constraints once the wires are estimated, since the port budgets take the
+# registers' mean clock arrival as they stand: read before, it lacked the wires and set
+# every input's minimum delay about 80 ps early. Estimate again after the SDC's loads.
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc constraints/${design}_func.sdc
+keep_compare_margin
 estimate_parasitics -global_routing
 report_wns -max
 report_tns -max
