@@ -45,7 +45,8 @@ proc clock_tree_cells {} {
   return $cells
 }
 
-# The clock nets, for the repairs to leave alone
+# The clock nets, for the repairs to leave alone. A clock gate's enable and test enable
+# are data nets: a cloned gate's enable spans its clones and needs its own buffers.
 proc clock_tree_nets {} {
   set nets {}
   foreach {name master} [clock_tree_cells] {
@@ -54,7 +55,8 @@ proc clock_tree_nets {} {
     }
     set inst [[ord::get_db_block] findInst $name]
     foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}
+          && [[$iterm getMTerm] getName] ni {ENA SE}} {
         lappend nets [$iterm getNet]
       }
     }
