@@ -69,5 +69,14 @@ foreach gate [$block getInsts] {
   puts "gate_clones: [$gate getName] split into [llength $groups] gates for [llength $points] registers"
 }
 puts "gate_clones: $clones clones added"
+
+# Buffer the enables, each of which now spans its clones, while the gates are still free:
+# once the tree is held, a repair can insert no buffer in front of a gate's pin. Lift
+# the test enable's case analysis, as the placement stage does, so that its new loads
+# are seen too.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_connect
