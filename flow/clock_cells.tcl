@@ -45,8 +45,7 @@ proc clock_tree_cells {} {
   return $cells
 }
 
-# The clock nets, for the repairs to leave alone. A clock gate's enable and test enable
-# are data nets: a cloned gate's enable spans its clones and needs its own buffers.
+# The clock nets, for the repairs to leave alone
 proc clock_tree_nets {} {
   set nets {}
   foreach {name master} [clock_tree_cells] {
@@ -55,8 +54,7 @@ proc clock_tree_nets {} {
     }
     set inst [[ord::get_db_block] findInst $name]
     foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}
-          && [[$iterm getMTerm] getName] ni {ENA SE}} {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
         lappend nets [$iterm getNet]
       }
     }
