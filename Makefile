@@ -21,7 +21,7 @@ OPENROAD ?= openroad
 SIGNOFF ?= signoff
 PYTHON_EXE ?= python3
 
-.PHONY: all release base-release eco-release metal-release eco-unit synth synth-modules floorplan sources place cts grt route finish gds views signoff base-signoff eco-signoff check-floorplan check-clocks clock-leaves unit-regions sram-hold-buffers spare-selftest check-cells eco-ready early function turnaround scan-sim reset-sim trace-digests trace-check eco eco-src eco-bench base-views eco-views metal-views views-selftest eco-cases metal-cases metal-bench eco-synth gate-equiv ci picture clean FORCE
+.PHONY: all release base-release eco-release metal-release eco-unit synth synth-modules floorplan sources place cts grt route finish gds views signoff base-signoff eco-signoff check-floorplan check-clocks clock-leaves unit-regions sram-hold-buffers spare-selftest check-cells eco-ready early function turnaround scan-sim reset-sim trace-digests trace-check eco eco-src eco-bench base-views eco-views metal-views views-selftest eco-cases metal-cases metal-bench metal-src metal-synth metal metal-report check-metal-cells metal-signoff eco-synth gate-equiv ci picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -331,6 +331,81 @@ eco: $(ECO_BUILD)/final/final.gds
 
 $(ECO_BUILD)/final/final.gds: $(ECO_BUILD)/final/final.odb
 	$(call stream,$(ECO_BUILD))
+
+# Metal-only revision: the patched RTL is synthesized, and the cones of its new registers
+# and of result bits 68 to 66 are rebuilt from spare cells on the ECO revision's final
+# database, with no cell added, removed, moved or resized
+METAL_ENV := THREADS=$(THREADS) BUILD=$(METAL_BUILD) BASE=$(ECO_BUILD) \
+  SPARE_RECORD=$(BUILD)/place/spare_cells.txt QT_QPA_PLATFORM=offscreen
+METAL_CHECK_ENV := $(METAL_ENV) OPENROAD=$(OPENROAD) ODB=$(METAL_BUILD)/final/final.odb \
+  RTL_DIR=$(METAL_SRC)/rtl RESULTS=results_metal
+
+# Ends and taps of the change: the result's LAST_MOVE bits, and the enables of the winner
+# and result gates, which the new logic reads as they stand
+METAL_CONE_ENV := CHANGED_PINS= CHANGED_PORTS="result_data[66] result_data[67] result_data[68]" \
+  TAP_PINS="u_cost.u_winner_gate.u_icg/ENA u_seq.u_result_gate.u_icg/ENA"
+
+metal-src:
+	ECO_PATCHES="$(METAL_PATCHES)" sh eco/apply.sh $(METAL_SRC)
+
+$(METAL_BUILD)/synth/sources.key: FORCE
+	$(call stage_key,$(SYNTH_INPUTS) $(wildcard tb/*.sv tests/cases/*) design.json $(METAL_PATCHES) eco/apply.sh,$(NETLIST_FORM))
+
+METAL_ORFS := $(MAKE) --no-print-directory $(ORFS_ARGS) WORK_HOME=$(CURDIR)/$(METAL_BUILD)/orfs RTL_DIR=$(CURDIR)/$(METAL_SRC)/rtl
+METAL_ORFS_RESULTS := $(METAL_BUILD)/orfs/results/asap7/$(DESIGN)/base
+
+$(METAL_BUILD)/synth/1_synth.v: $(METAL_BUILD)/synth/sources.key
+	ECO_PATCHES="$(METAL_PATCHES)" sh eco/apply.sh $(METAL_SRC)
+	$(METAL_ORFS) clean_synth
+	$(METAL_ORFS) $(CURDIR)/$(METAL_ORFS_RESULTS)/1_2_yosys.v
+	$(call copy_netlist,$(METAL_ORFS_RESULTS)/1_2_yosys.v)
+
+metal-synth: $(METAL_BUILD)/synth/1_synth.v
+
+METAL_INPUTS := $(METAL_BUILD)/synth/1_synth.v $(ECO_BUILD)/final/final.odb $(ECO_BUILD)/final/final.v \
+  $(BUILD)/place/spare_cells.txt $(COMMON_TCL) flow/eco_cone.tcl flow/metal_remap.tcl flow/metal_map.tcl \
+  flow/metal_hold.tcl flow/eco_route.tcl flow/eco_finish.tcl flow/spare_cells.tcl
+
+$(METAL_BUILD)/metal/inputs.key: $(METAL_BUILD)/synth/1_synth.v $(ECO_BUILD)/final/final.odb FORCE
+	$(call stage_key,$(METAL_INPUTS),$(METAL_CONE_ENV))
+
+# Cones, remap to the spare kinds, spare mapping, route of the touched nets, and hold
+# repair with spares, which writes the final database
+$(METAL_BUILD)/final/final.odb: $(METAL_BUILD)/metal/inputs.key
+	mkdir -p $(METAL_BUILD)/logs
+	ECO_NETLIST=$(METAL_BUILD)/synth/1_synth.v BASE_NETLIST=$(ECO_BUILD)/final/final.v CONE_FILE=$(METAL_BUILD)/metal/cone.tcl \
+	  $(METAL_CONE_ENV) $(METAL_ENV) $(OPENROAD) -no_init -exit flow/eco_cone.tcl 2>&1 | tee $(METAL_BUILD)/logs/metal_cone.log
+	$(METAL_ENV) $(OPENROAD) -no_init -exit flow/metal_remap.tcl 2>&1 | tee $(METAL_BUILD)/logs/metal_remap.log
+	$(METAL_ENV) $(OPENROAD) -no_init -exit flow/metal_map.tcl 2>&1 | tee $(METAL_BUILD)/logs/metal_map.log
+	$(METAL_ENV) OPENROAD=$(OPENROAD) ROUTE_DIR=$(METAL_BUILD)/metal \
+	  $(OPENROAD) -no_init -exit flow/eco_route.tcl 2>&1 | tee $(METAL_BUILD)/logs/metal_route.log
+	$(METAL_ENV) OPENROAD=$(OPENROAD) $(OPENROAD) -no_init -exit flow/metal_hold.tcl 2>&1 | tee $(METAL_BUILD)/logs/metal_hold.log
+
+# The cell check, then the stage's report: spares, nets routed again, layers, clock nets
+# and timing against the ECO revision. They have a rule of their own, so that a failed
+# report leaves the final database in place.
+$(METAL_BUILD)/reports/metal.rpt: $(METAL_BUILD)/final/final.odb
+	$(METAL_ENV) $(OPENROAD) -no_init -exit scripts/check_metal_cells.tcl 2>&1 | tee $(METAL_BUILD)/logs/check_metal_cells.log
+	$(METAL_ENV) OPENROAD=$(OPENROAD) $(OPENROAD) -no_init -exit scripts/metal_report.tcl 2>&1 | tee $(METAL_BUILD)/logs/metal_report.log
+
+metal: $(METAL_BUILD)/final/final.gds $(METAL_BUILD)/reports/metal.rpt
+
+$(METAL_BUILD)/final/final.gds: $(METAL_BUILD)/final/final.odb
+	$(call stream,$(METAL_BUILD))
+
+# The report and the cell check again, on the databases as they stand
+metal-report:
+	$(METAL_ENV) OPENROAD=$(OPENROAD) $(OPENROAD) -no_init -exit scripts/metal_report.tcl
+
+check-metal-cells:
+	$(METAL_ENV) $(OPENROAD) -no_init -exit scripts/check_metal_cells.tcl
+
+# The metal-only revision's sign-off, after the ECO revision's, since both write
+# runs/signoff.csv and use the scan simulation's folder
+metal-signoff: $(METAL_BUILD)/final/final.gds | eco-signoff
+	ECO_PATCHES="$(METAL_PATCHES)" sh eco/apply.sh $(METAL_SRC)
+	$(call signoff_of,signoff/$(DESIGN)_metal.toml,build/signoff/metal,$(METAL_CHECK_ENV))
+	$(METAL_ENV) $(OPENROAD) -no_init -exit scripts/check_metal_cells.tcl
 
 # Checks
 check-floorplan: $(BUILD)/place/placed.odb
