@@ -5,7 +5,10 @@ The plan was reviewed against the requirements before design work began,
 by reading only the requirements and the plan and working concrete cases
 through it. Each fault below was shown with a failing case. The plan was
 then fixed, and the fix and the test or run that covers it are listed here.
-A second reading of the plan added findings S1 to S4.
+A second reading of the plan added findings S1 to S4. Findings R17 to R22
+and M1 to M11 cover the spare cells and the metal-only revision, the last
+from a reading of the specification and the plan alone before the
+revision's RTL was written.
 
 Test names refer to the runs of the testbench (``+test=NAME``), to the case
 sets of the reference model in ``tests/cases`` and to the runs recorded in
@@ -216,3 +219,123 @@ Second reading
        core once the transfer is idle.
      - ``+test=ring_reset``, with a job after the reset and no later write,
        checked at the default settings.
+
+Spare cells and the metal-only revision
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - R17
+     - Spares change the base's placement, tree sinks and scan chains, so
+       every closing figure of release 1.2 reopens, and about 1,100 spares
+       in the ECO revision would break its 400-instance budget.
+     - The spares go into a new base, closed and signed off again, and the
+       ECO script is applied to it unchanged.
+     - The development build of the base in the run record *Spares, gate
+       clones and port budgets at the mean: first runs*, against release
+       1.2. The release of all three revisions is not built yet.
+   * - R18
+     - At S = 8 the sequencer's pass counter steps with the load of the
+       quarter step's candidate 8, about 15 cycles before its compare, so
+       a field loaded from the counter at the compare gives 2 where pass 1
+       is meant.
+     - A two-bit pass count at the compare, cleared at job accept and
+       advanced by each candidate 0 compare.
+     - Jobs 0 and 2 to 5 of ``metal_last_move`` in ``+test=directed``, and
+       ``eco/metal_mutant.patch``, which reads the counter at the compare
+       and fails 4 of the 10 runs.
+   * - R19
+     - The result copy could not be both a spare on the ungated tree and a
+       port register that loads with ``result_load``.
+     - Spare flops at the result registers are ungated, with an AO22 and an
+       inverter to hold each bit. A spare behind the result gate was tried
+       and failed the sign-off equivalence check as undecided.
+     - Sign-off port skew on the metal-only revision, and the held-result
+       phase of ``+test=directed``.
+   * - R20
+     - The island count did not follow from the pitch.
+     - A 25 um pitch over the street and channels gives 56 islands, and 15
+       more stand at the control and port registers.
+     - The spare table of the run record *Spares, gate clones and port
+       budgets at the mean: first runs*.
+   * - R21
+     - Spares placed before ``repair_tie_fanout -separation 1`` would gain
+       a tie cell on every input.
+     - Spares are placed after the tie repair, with one TIEHI and one TIELO
+       in each island.
+     - The cell count by kind in ``make check-cells``.
+   * - R22
+     - A dont-touch spare flop stops the tree builder.
+     - Spare gates are dont-touch and spare flops are not. Every repair
+       stage fails where a spare was removed or resized.
+     - ``check_spare_cells`` in the place, tree, global route and post-route
+       stages, and ``make spare-selftest``, which resizes one spare flop and
+       removes another and must be rejected.
+   * - M1
+     - Neither the specification nor the plan described the third revision.
+     - *Rusizi-BPR interface*, section "Metal-only revision", and the plan's
+       section "Spare cells and the metal-only revision".
+     - ``.results_metal.hex`` for every case set, compared on all 96 result
+       bits in ``make metal-bench``.
+   * - M2
+     - A pass taken from the sequencer, or a flag written when the counter
+       steps, misses a pass's last candidate.
+     - As R18.
+     - As R18.
+   * - M3
+     - The winner register's load enable also fires at every candidate 0, so
+       tapped as it stands the field reads the pass cap in every job.
+     - The move is the load enable with a nonzero index, after the
+       tie-break, so an equal-cost move by a shorter code counts.
+     - Jobs 1 and 9 (no move) and 6 and 7 (moves on equal cost) of
+       ``metal_last_move``.
+   * - M4
+     - The clear at job start was not ordered against the previous job's
+       last compare, and the spare flops have no reset.
+     - The field clears at job accept, which comes after the previous
+       result loads. An assertion checks that no accept meets a compare.
+     - The held-result and core-reset phases of ``+test=directed``.
+   * - M5
+     - The compare's 126 ps margin had no figure after the ECO, and the new
+       load on the winner gate's enable was unmeasured.
+     - The stage reports setup and hold at the new endpoints.
+     - Open: the compare slack before and after the change is not yet
+       measured on a built metal-only revision.
+   * - M6
+     - The spare kinds were not counted against the changes they serve.
+     - The island mix is derived from the kinds of change in the plan, and
+       the stage reports the spares used and left by kind and island.
+     - The metal-only stage's report of spares taken and left. A compare
+       fix of the tie-break's size was not tried on spares, and stays open.
+   * - M7
+     - Islands at the cost unit can take the room kept for the ECO's cells.
+     - Not changed. ``make eco-ready`` still measures that room.
+     - ``make eco-ready`` on the new base.
+   * - M8
+     - A ring register bit needs spares on both clocks and a read-path gate.
+     - Three islands on ``ring_clk`` in the ring slave. Spares on the core's
+       settings leaves were not added.
+     - Not tried on spares, and stays open.
+   * - M9
+     - Hold repair with spares only has limits that the plan did not state.
+     - The plan lists what a metal-only change cannot do, and the base
+       keeps the SRAM inputs' hold margin.
+     - Hold at FF on the metal-only revision in sign-off.
+   * - M10
+     - The island tie cells were not dont-touch, and a spare flop powers up
+       unknown.
+     - Tie cells and tie nets are dont-touch. The four-state reset
+       simulation runs on every revision.
+     - ``make reset-sim`` in each revision's sign-off.
+   * - M11
+     - The field's definition left its relation to convergence and its range
+       open.
+     - *Rusizi-BPR interface*, section "Last move", bounds it by the pass
+       cap.
+     - The model's selftest of the metal revision.

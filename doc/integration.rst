@@ -288,9 +288,10 @@ the netlist and SPEF. Capture is neither a sign-off mode nor simulated.
 Views
 -----
 
-``make views`` builds the views of both revisions from their final databases,
-into ``build/rusizi_bpr/views`` and ``build/rusizi_bpr_eco/views``, and then
-times each set in OpenSTA against the sign-off report of its revision.
+``make views`` builds the views of the three revisions from their final
+databases, into ``build/rusizi_bpr/views``, ``build/rusizi_bpr_eco/views`` and
+``build/rusizi_bpr_metal/views``, and then times each set in OpenSTA against
+the sign-off report of its revision.
 
 ======== ===================================== ===================================================
 View     Files                                 Made by
@@ -362,18 +363,23 @@ Constraints
 Each SDC file is the committed constraint of its mode as the sign-off timer
 holds it on this layout at this corner, written back by the timer. It uses
 only standard SDC commands with numbers and object lists, and reads without
-any other file. The committed constraints count each port budget from the
-clock arrival at the register nearest the registers' mean arrival
-(``-reference_pin``, found by ``/opt/signoff/sdc.tcl``). The plain files hold
-that arrival as a number instead, late for ``-max`` and early for ``-min``, so
-an input delay is the budget plus the arrival and an output delay the budget
-less it. In ``func`` at SS, for example, the fill inputs carry
-340 + 408.7622 = 748.7622 ps. Each header names the database and its
-checksum, the reference registers with their arrivals, and the registers' mean
-arrival. A file therefore fits its own build and corner only, so take the SDC
-from the views folder that holds the netlist and SPEF. The files set
+any other file. The committed constraints set each port budget against the
+clock edge moved to the registers' mean arrival, as a number
+(``mean_clock_arrival`` of ``/opt/signoff/sdc.tcl``): an input delay is the
+budget plus the mean and an output delay the budget less it. The plain files
+hold those numbers as the timer computed them, and each header gives the mean
+of each clock. A file therefore fits its own build and corner only, so take
+the SDC from the views folder that holds the netlist and SPEF. The files set
 propagated clocks and on-chip variation and keep the ``BUFx2_ASAP7_75t_R``
 that the committed SDC puts on every input, the clock ports included.
+
+Up to release 1.2 the committed constraints counted each budget from the
+register nearest the mean instead (``-reference_pin``). OpenSTA then takes
+that register's late arrival for ``-max`` and its early one for ``-min``,
+about 20 ps either side of the mean at SS, so the outputs were signed off
+against a capture edge 28 ps after the mean that this section gives you. On
+release 1.2's base the worst output at SS reads -2.1 ps against the mean
+(``scan_out[7]``), where the reference-pin form read +26.2 ps.
 
 Timing in OpenSTA
 ~~~~~~~~~~~~~~~~~
@@ -382,11 +388,32 @@ Timing in OpenSTA
 (``/usr/local/bin/sta``, ``scripts/view_timing.tcl``): the netlist, that
 corner's SPEF, the kit's Liberty of that corner with the SRAM's, and the plain
 SDC. It compares the worst setup and hold slack with the sign-off report of
-the revision, and ``make views`` fails where one differs by more than 1 ps,
-where a figure is missing, where OpenSTA fails or warns while it reads the SDC
-and SPEF, or where the report judged another database than the views come
-from. In the views of release 1.2 all 24 figures agreed within 0.0005 ps
-(``runs/release_1_2.rst``).
+the revision (within 1 ps), and each input's and output's worst setup and
+hold slack with sign-off's endpoint table (within 0.01 ps, since both timers
+read the same files and differ only by rounding). ``make views`` fails where
+a figure differs by more, where a port has a figure on one side only, where
+OpenSTA fails or warns while it reads the SDC and SPEF, or where the report
+judged another database than the views come from. Sign-off's table has no
+figure for a port whose register's worst path starts elsewhere, and such a
+port is not compared.
+
+The same check times each timing model in a wrapper against the netlist,
+under the conditions that the model was written in: no derates and the clock
+ports undriven, which lowers the mean insertion by about 14 ps at SS. Inputs
+must agree within 0.01 ps and outputs within 2 ps, the model's interpolation
+at the 5 fF load. ``make views-selftest`` gives each comparison a bad input
+once (an output budget 5 ps later, a missing sign-off row, a model arc moved
+by 5 ps and one removed, and constraints that the plain SDC cannot carry),
+and each must be rejected.
+
+The models are not the sign-off timing. Timed with the plain SDC as a chip
+would time them, they read optimistic: on release 1.2's base at SS by up to
+22.6 ps on input setup, 42.4 ps on input hold and 24.6 ps on output hold,
+because their arcs carry no on-chip variation, output hold takes the latest
+clock-to-output, the driving cell on the model's clock pin adds less than the
+netlist's tree sees, and the input's driving cell is counted twice. Time the
+ports with the netlist and SPEF for sign-off at the top, and use the models
+for planning only.
 
 In mode ``shift`` ``scan_en`` holds the test enable (SE) of each clock gate at
 1. The kit's clock gate has a conditional ``CLK`` to ``GCLK`` fall arc whose
@@ -443,3 +470,33 @@ chain lengths from its netlist
 the ECO added 113 cells, moved none and removed 43, and the compare path kept
 184.2 ps of setup slack at SS against the base's 179.8 ps
 (``runs/release_1_2.rst``).
+
+Metal-only revision
+-------------------
+
+The metal-only revision (sign-off name ``rusizi_bpr_metal``) adds
+``LAST_MOVE`` in bits 68:66 of ``result_data``, the last pass of the job that
+moved a vector (*Rusizi-BPR interface*, section "Metal-only revision"). It is
+built on the ECO revision's final database by rewiring spare cells, so it
+keeps every cell, its place and its orientation, the fill, the ports, pins,
+pin order, outline and clock tree, and the supply layers M8 and M9 with
+their vias. Only signal wires and vias up to M7 change. You can exchange its
+views with the ECO revision's without a change at the top, and only the
+masks of the changed metal and via layers need to be made again.
+
+Spare islands of 16 cells lie on a 25 um pitch over the street and both
+channels, with more at the control and port registers (*Rusizi-BPR
+implementation plan*, section "Spare cells and the metal-only revision").
+Their flops are in the scan chains, so every revision's chains have the same
+lengths as the base's, with the ECO revision's six added flops.
+
+``make metal`` applies ``eco/metal_rtl.patch`` after the ECO's patches to a
+copy, synthesizes it, takes the fan-in cones of the new registers and of the
+changed result bits, maps them onto spare kinds and then onto the nearest
+free spares, routes only the touched nets again and repairs hold with spare
+delay cells and buffers. Its report lists the spares taken and left, the nets
+routed again and their wire, and the metal and via layers whose shapes
+changed. The revision is signed off with ``signoff/rusizi_bpr_metal.toml``,
+whose ``[frozen]`` table keeps the base layers, ports, pins, pin order,
+outline and clock tree, and whose goals hold the cells added, moved, removed
+and resized at zero.

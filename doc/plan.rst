@@ -256,9 +256,21 @@ gates' subtrees. The tree stage then makes these changes, in this order:
 * A gate whose registers arrive more than 12 ps ahead of the ungated
   registers gets one clock buffer at its clock input.
 * The register tree gets one clock buffer at its root while the gated
-  registers arrive more than 12 ps after the ungated ones, three at most,
-  once the 16 ps by which the placement estimate reads the gated registers
-  later than the extraction does are taken off.
+  registers arrive more than 12 ps after the ungated ones, three at most.
+* The SRAM lead is brought into its range (below): every register behind
+  the port buffer is delayed by one clock buffer at a time while the lead at
+  FF is under 60 ps, and the SRAM trunk is delayed while the lead at SS is
+  over 185 ps.
+
+Before the builder runs, each clock gate of more than 200 registers is split
+into clones of at most 128 registers, each beside its group, so that the
+builder sees the gated registers near their leaves instead of one sink per
+gate (46 clones of the two ``u_interp`` line gates, the two ``u_satd``
+accumulate gates and two ``u_residual`` gates). The tree stage estimates clock
+wires on M6 and M7, where they are routed. The 16 ps by which the M5
+estimate read the gated registers late was measured on an M5 and M6 route
+and is no longer taken off. The clock gates' enables are data nets, which
+the repairs may buffer, because a cloned gate's enable spans its clones.
 
 The 40 ps target on the estimate does not keep every routed tree under the
 60 ps limit. Release 1.1's routed tree read 54.2 ps at its worst pin, but two
@@ -277,7 +289,11 @@ from an empty build, the clock on M6 and M7*).
 
 Register skew is aimed at 70 ps or less at SS. Release 1.2 reads 78.9 ps
 (91.9 ps in release 1.1), and the run record *Clock tree held after the tree stage, and the gated trees
-balanced* gives the causes that remain.
+balanced* gives the causes that remain. On the first tree with spares and
+clones the placement estimate reads 91.1 ps at SS with or without the clones
+(56.5 and 63.7 ps at FF), and the spread lies within the ungated tree, whose
+latest leaves sit behind two wire repeaters on branches into the channels
+(run record *Spares, gate clones and port budgets at the mean: first runs*).
 
 Once the tree is built, no repair touches it. The tree stage records every
 cell on the tree, and each later repair runs with the tree's cells and nets
@@ -302,9 +318,21 @@ remaining 19.5 ps and the 6 ps hold margin below. They do: the worst hold
 into an SRAM input at FF in sign-off is 8.2 ps (``wd_in[49]`` of
 ``u_win_b_l0_left``, from ``u_fill.win_wr_data[49]``), the binding hold
 endpoint of the block, with the flow's hold repair in place. So the plan now
-takes the lead that this tree gives, about 80 ps at SS and about 43 ps at FF,
-and relies on the flow's hold repair for the rest, as release 1.0 did at
-46.6 ps of lead. Up to one hold delay cell per SRAM input stays budgeted.
+took the lead that this tree gives, about 80 ps at SS and about 43 ps at
+FF, and relied on the flow's hold repair for the rest, as release 1.0 did at
+46.6 ps of lead.
+
+The lead now has a range. Its floor comes from SRAM input hold at FF: the
+binding input's launching register sat 23 ps ahead of the registers' mean and
+its SRAM 8 ps behind the SRAMs' mean, and the 8.2 ps that it kept at a lead
+of 43.5 ps fall short of a repair margin of 12 ps when both spreads and
+on-chip variation grow, so the floor is 50 ps at FF. Its ceiling comes from
+SRAM input setup at SS: the worst input path kept 141.8 ps at a lead of
+82.6 ps, and a lead of 200 ps still leaves it about 24 ps. ``make
+check-clocks`` fails outside 50 ps at FF or 200 ps at SS, and the tree stage
+aims 10 ps above the floor. No hold buffer stands in front of an SRAM input
+in release 1.2 or on the first global route with the range (``make
+sram-hold-buffers``). Up to one hold delay cell per SRAM input stays budgeted.
 The inputs in use are 8 x 248 + 168 + 3 x 264 = 2,944 (data, address,
 ``we_in`` and ``ce_in``), about 170 um2 as ``HB1xp67_ASAP7_75t_R``. At the
 slow corner the address and write paths keep 842 - 83 - 55 - 25 = 679 ps,
@@ -365,6 +393,35 @@ Street along the south edge, 68.8 um tall    197 um   Cost and sequencer in the 
 
 The widths add up to 3 x 33.25 + 52 + 45 = 196.75 um and the heights to
 187.2 + 68.8 = 256 um. The first placement's congestion map adjusts them.
+
+Placement runs with no region guide, and the units settle as the timing
+pulls them rather than as the table first drew them. ``make unit-regions``
+measures it on release 1.2's final database (3635494):
+
+================== ============ ======================= ==============================================
+Unit               Cell area    Share in the region     Where it lies
+                                above
+================== ============ ======================= ==============================================
+``u_cost``         254.8 um2    99.9%                   Street, west end beside the result registers
+``u_seq``          237.7 um2    94.0%                   Street, west end
+``u_ring``         77.6 um2     100.0%                  Street, under the ring pins
+``u_residual``     754.7 um2    99.9%                   SATD channel
+``u_fill``         340.0 um2    42.8%                   Window writes in the interpolation channel,
+                                                        original-sample writes at ``u_orig``'s pins
+``u_interp``       4,952.0 um2  48.6%                   Row stage in the interpolation channel,
+                                                        column stage and delay lines spread over the
+                                                        SATD channel and the street
+``u_satd``         3,418.8 um2  9.4%                    Street, east of the cost unit, under bank
+                                                        ``b``, the SATD channel and the block buffers
+================== ============ ======================= ==============================================
+
+The table above is kept as the intent, and this one as the placement. A
+guide that held every unit to its region would fill the interpolation
+channel's rows to 60% and the SATD channel's to 55% with the units' own
+cells before any buffer, against the placement density of 0.60, and leave
+the street at under 5%, so the units are left unguided. The column stage
+crossing bank ``b`` ahead of its registers, and the cost unit sitting 106 um
+west of the SATD array that feeds it, are the costs of that choice.
 
 ====== ============================================ ===== ==================================================
 Edge   Ports                                        Pins  Span
@@ -446,6 +503,88 @@ length in six bits (the specification's section on the ECO revision). The
 clock tree, the power grid and untouched cells stay frozen. The ECO is a
 script on the frozen database, with its RTL and test changes as patches in
 ``eco/``.
+
+Spare cells and the metal-only revision
+---------------------------------------
+
+The ECO revision is the one that tapes out. A change found after its base
+layers are made is taken as a third revision, ``rusizi_bpr_metal``, built on
+the ECO revision's final database by rewiring spare cells. It adds, removes,
+moves and resizes no cell, and keeps the ports, pins, outline, clock tree and
+the supply layers M8 and M9 with their vias. Its limits are the ECO
+revision's. The spares are part of the base, which is closed and signed off
+again with them, and the ECO script is applied to it unchanged, so no spare
+counts in an ECO budget.
+
+The island's contents follow from the changes that this block can take:
+
+* A result or status field such as ``LAST_MOVE`` takes about eight flops
+  and twenty gates, mostly NAND2, NOR2 and inverters, with an AO22 and an
+  inverter for each bit that holds its value on an ungated clock.
+* A compare fix of the tie-break's size takes about six flops and sixty
+  gates next to the winner register.
+* A ring register bit takes a flop on ``ring_clk``, an AO22 to hold it and
+  an AO22 in the read path.
+* A hold fix takes a delay cell or a buffer in front of one pin.
+
+Each island therefore holds 16 cells:
+
+================================ ===== ===================================
+Cell                             Count Use
+================================ ===== ===================================
+``SDFHx1_ASAP7_75t_L``           2     Flop, in the tree and a scan chain
+``NAND2x1_ASAP7_75t_L``          2     Logic
+``NOR2x1_ASAP7_75t_L``           1     Logic
+``AOI22x1_ASAP7_75t_L``          1     Logic, or NOR2 with a pair tied
+``OAI22x1_ASAP7_75t_L``          1     Logic, or NAND2 with a pair tied
+``AO22x1_ASAP7_75t_L``           2     Hold select of a flop, or a 2:1 mux
+``INVx1_ASAP7_75t_L``            2     Select inversion, logic
+``XOR2x1_ASAP7_75t_L``           1     Counters and compares
+``BUFx4f_ASAP7_75t_L``           1     Load splitting, hold
+``HB1xp67_ASAP7_75t_R``          1     Hold delay
+``TIEHIx1`` and ``TIELOx1``      2     Ties for every input of the island
+================================ ===== ===================================
+
+The kit has no 2:1 mux cell, so a held flop takes an AO22 and an inverter.
+Islands lie on a 25 um pitch over the street and both channels, which the
+stage takes from the macro placement: 8 by 3 islands in the street and 2 by
+8 in each channel, 56 in all. Fifteen more stand around the registers that a
+late change most often touches: four round the cost unit, three round the
+sequencer's state, three in the ring slave, two along the job registers and
+three along the result registers. The 71 islands take 1,136 cells and about
+150 um2, 0.3% of the core.
+
+Spares are placed after global placement and after the tie-cell repair,
+which would otherwise give each spare input a tie cell of its own, and
+before the scan stitch. Spare flops are sinks of the tree and links of the
+scan chains, with their data input tied, so a flop taken by a change stays
+clocked and scanned. They hang on ``ring_clk`` in the ring slave and on the
+ungated ``core_clk`` everywhere else, the result registers included. Behind a
+clock gate a spare flop's next state would hold its own unknown state, which
+the sign-off equivalence check cannot decide, so a result bit taken from a
+spare loads through an AO22 and an inverter with ``result_load``. Spare gates,
+tie cells and the islands' tie nets are dont-touch. Spare flops cannot be,
+since the tree builder stops at a dont-touch sink, so every repair stage
+fails where a spare was removed or resized (``flow/spare_cells.tcl``). The
+cell counts name the spares separately (``make check-cells``).
+
+A metal-only change can rewire spares, tie cells and the nets between them,
+and route the touched nets again on M2 to M7. It cannot add a port or a
+clock gate, move a flop to another clock leaf, change the clock tree, the
+supply layers or an SRAM, or resize a cell, and its hold repair has only the
+islands' delay cells and buffers. The SRAM inputs' hold margin is therefore
+kept in the base.
+
+The first metal-only change adds ``LAST_MOVE`` to the result
+(*Rusizi-BPR interface*, section "Metal-only revision"): a two-bit pass
+count at the compare, the running value and its copy for the result, eight
+flops in all. The patched RTL is synthesized as the revision's netlist. The
+stage then takes the fan-in cones of the new registers and of result bits 68
+to 66, maps them onto the spare kinds alone, takes for each gate the nearest
+free spare of its kind, routes only the touched nets again, and repairs hold
+with spare delay cells and buffers. The replacement is the winner register's
+load enable with a nonzero index, tapped after the tie-break, so the compare
+path into the winner gate keeps its depth and its 126 ps margin.
 
 Verification
 ------------

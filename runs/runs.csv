@@ -51,3 +51,10 @@ clocks_m6_m7,route,,,,0,0,,"70e8d4b's tree database, global and detailed route w
 release_3c6f456,signoff,-0.009,0,8.1,0,0,29922,"make -j2 release THREADS=8 of 3c6f456 (clock on M6-M7): base SIGNOFF FAIL, output setup SS -0.009 ps at scan_out[7] (the post-route stage read the port budget from another register, +5.5 ps); registers +14.2 ps; check-clocks passes, skew 78.9 ps SS, slew 49.8 ps; make stopped after 85.5 min (runs/release_attempts.rst)"
 finish_sdc_after_spef,finish,14.2,0,8.2,0,0,,"3635494's post-route stage (SDC read after the extraction, setup under 2 ps a miss) on 3c6f456's routed database, 6 threads: read -0.79 ps, one round, 20.0 min; base SIGNOFF PASS 28, scan_out[7] +26.2 ps SS, hold FF 8.2 ps at u_win_b_l0_left.u_ram/wd_in[49] (runs/release_attempts.rst)"
 release_1_2,signoff,14.2,0,8.2,0,0,29923,"Release 1.2: make -j2 release THREADS=8 of 3635494 from an empty build, 145.3 min: SIGNOFF PASS base 28 / ECO 29, --release 29 / 30; hold FF 8.2 ps both revisions (u_win_b_l0_left.u_ram/wd_in[49]); outputs +26.2 ps SS; skew 78.9 ps SS, slew 49.8 ps, SRAM lead 82.6 / 43.5 ps; views within 0.0005 ps (runs/release_1_2.rst)"
+budgets_at_mean,signoff,-2.1,,8.2,,,,"signoff run --only timing of release 1.2's base (3635494's database) with 8a90233's constraints (budgets from the mean arrival as a number): sdc 21/21 and clocks 16/16 pass; output setup SS -2.1 ps at scan_out[7] (runs/spares_first.rst)"
+spares_tree_clones,cts,,,,,,,"aabf82a's placement with 71 spare islands (1,136 cells, 147.0 um2) and acb96b0's tree stage with and without 46 gate clones, 4 and 8 threads: check-clocks on the estimate, skew SS 91.1 / 91.1 ps, FF 56.5 / 63.7 ps; leaf padding trial (809 buffers) stopped at -227.7 ps hold (runs/spares_first.rst)"
+spares_equiv_gated,signoff,,,,,,,"signoff run --only equiv,structure on a global-route database with the first spares: 3 spare flops behind the result gate undecided; result islands made ungated in aabf82a (runs/spares_first.rst)"
+grt_sdc_order,grt,-24.1,-166.1,-16.6,0,,,"3a2c114's global route stage (SDC read after the estimate) on the spares base, 6 threads: start WNS -24.1 ps, hold -16.6 ps, 850 hold buffers; read before the estimate the start hold was -77.0 ps with hold buffers at inputs, and the post-route timing read -148.4 ps (runs/spares_first.rst)"
+repair_estimate,finish,14.1,0,12.0,,0,,"5f35ab9's repair step (estimate edited nets) on release 1.2's routed database, 4 threads: SRAM inputs under 14 ps within 0.15 ps of the routed result, worst SRAM input hold 12.0 ps (8.2 before); on a database needing a -148.4 ps setup repair the step stopped with GRT-0703 (runs/spares_first.rst)"
+views_ports,views,,,,,,,"1e7c54b's views check on release 1.2's base with the new constraints, 4 threads: 24 passed, every port within 0.0006 ps of sign-off, models within 0.003 ps at inputs and 1.06 ps at outputs; views-selftest 10 bad inputs rejected (runs/spares_first.rst)"
+spares_base_dev,signoff,5.3,0,10.0,0,0,11478,"Development build of the base with spares and clones (aabf82a to ce90cb9, 6 and 8 threads): signoff --only timing,equiv,structure,placement,grid,routing,macros,ir all 15 pass; setup SS +5.3 ps (input job_data[65]), outputs +50.4 ps; hold FF 10.0 ps; skew 110.1 / 73.5 ps; slew 56.3 ps; SRAM lead 122.9 / 68.4 ps; IR 1.06 / 0.78% (runs/spares_first.rst)"

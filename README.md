@@ -75,13 +75,23 @@ budgets counted from another register than the sign-off's, and an earlier
 release run failed sign-off by 0.009 ps at `scan_out[7]`
 (`runs/release_attempts.rst`).
 
+Work towards release 1.3 has landed after it, and no release has been built
+from it yet. The base now carries 71 spare islands (1,136 cells, 147.0 um2),
+the four large clock gates are cloned next to their registers, the tree is
+estimated on M6 and M7, the SRAM lead is held between a floor at FF and a
+ceiling at SS, the scan chains end near their pins, and the port budgets count
+from the registers' mean arrival as a number. A third revision,
+`rusizi_bpr_metal`, adds `LAST_MOVE` to the result by rewiring spares. The
+development runs of this work, with what failed in them, are in
+`runs/spares_first.rst`. The figures in the table above stay those of
+release 1.2.
+
 Release 1.1 is commit 4b9e5d8 (`runs/release_1_1.rst`), and six release
 runs between the two are recorded in `runs/release_attempts.rst`, with the
 clock tree trials in `runs/clock_tree.rst`. Release 1.0 is commit f0d0af7
 (`runs/release.rst`). Its base was built from an empty build folder at
 60ef7ab in 95 minutes on eight threads, and `make -j3 release THREADS=6` of
 f0d0af7 in the same checkout then signed off both revisions in 80 minutes.
-Commits after 3635494 change records and documents only.
 
 RTL freeze is declared at commit 4e92443, the last change to `rtl/`. After
 the freeze an RTL change needs a reason from a report, a review or a failing
@@ -121,10 +131,11 @@ this page.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 checks of the function (lock, design, bench, coverage, mutants), the cycle
-trace comparison, the step turnaround and the reset simulation, the flow
+trace comparison, the step turnaround and the reset simulation, the
+metal-only revision's testbench, the flow
 through global placement with its own floorplan and scan check,
-`signoff run --early` on the placed database, and the scan shift simulation
-on it.
+the spare check on a bad input, `signoff run --early` on the placed
+database, and the scan shift simulation on it.
 
 `make signoff` builds the base from synthesis to GDS, runs every check of
 `signoff run` on it and then the project's own checks of the layout, and
@@ -149,9 +160,15 @@ and the views took the rest (`runs/release_1_2.rst`).
 | `make finish` | Timing on extracted parasitics, with the SDC read once they are loaded, and, where a miss remains (setup under 2 ps and hold under 8 ps at FF included), an incremental repair: new and resized cells placed with the rest locked, only their nets routed again, timed again, twice at most; then the final database, DEF, netlist and SPEF |
 | `make gds` | The GDS, streamed with KLayout |
 | `make eco` | The ECO revision: patched sources, synthesis, its cones rebuilt in the base's final database, incremental route, GDS |
-| `make views` | Hand-off views of both revisions in `build/*/views`: GDS, LEF abstract, netlist, SPEF for SS, TT and FF, and a Liberty view and a plain SDC for each mode and corner (one session each), then timed in OpenSTA alone against each revision's sign-off report, failing where a worst slack differs by more than 1 ps |
+| `make views` | Hand-off views of the three revisions in `build/*/views`: GDS, LEF abstract, netlist, SPEF for SS, TT and FF, and a Liberty view and a plain SDC for each mode and corner (one session each), then timed in OpenSTA alone against each revision's sign-off report, failing where a worst slack differs by more than 1 ps or a port's setup or hold by more than 0.01 ps, or where a timing model at a port differs from the netlist timed as the model was written |
+| `make views-selftest` | Each comparison of the views check on a bad input, which it must reject |
 | `make signoff` | The whole sign-off, recorded in `runs/signoff.csv`, and the own checks of both revisions (`base-signoff`, `eco-signoff`), the reset simulation and step turnaround on each revision's RTL included |
 | `make release` | `make signoff`, then `signoff run --release` on both revisions (`base-release`, `eco-release`) and `make views` |
+| `make metal-bench` | The metal-only revision's testbench on its patched RTL, every run checked against `.results_metal.hex` (in CI) |
+| `make metal-cases` | Writes the `metal_last_move` case set and the `.results_metal.hex` of every case set from the model patched with `eco/metal_model.patch` |
+| `make unit-regions` | Each unit's cells against its floorplan region on the final database or `ODB` |
+| `make sram-hold-buffers` | The hold buffers in front of the SRAM inputs of the final database or `ODB` |
+| `make spare-selftest` | The spare check on a placed database with one spare flop resized and another removed, which it must reject (in CI) |
 | `make eco-bench` | The ECO testbench on every bench run and the tie cases |
 | `make eco-unit` | The cost unit testbench with the ECO's tie rule on the ECO cost unit (`ECO_UNIT_RTL=base` runs it on the base, where it fails) |
 | `make gate-equiv` | The clock gate proof of commit e2f3ccf against its parent (`runs/restructuring.rst`), which fails with a counterexample in `bpr_residual` |
@@ -159,11 +176,11 @@ and the views took the rest (`runs/release_1_2.rst`).
 | `make turnaround` | The step turnaround on the RTL, failing above 18 cycles (`RTL_DIR` and `RESULTS=results_eco` run it on the ECO's patched copy) |
 | `make scan-sim` | A scan shift through all nine chains on the netlist of `ODB` (by default the placed database) |
 | `make reset-sim` | A four-state simulation (Icarus) of the RTL (or of the copy in `RTL_DIR`) through both resets, failing where a control output is unknown, or high while its domain is in reset |
-| `make check-clocks` | Clock-path slew at every clock-tree pin (at most 60 ps), insertion, skew, registers by clock gate, port registers by interface and the SRAM lead in each mode and corner, the SRAM clock drivers and the winner leaf's room for five sinks, on the final database or `ODB` |
+| `make check-clocks` | Clock-path slew at every clock-tree pin (at most 60 ps), insertion, skew, registers by clock gate, port registers by interface and the SRAM lead in each mode and corner (at least 50 ps at FF, at most 200 ps at SS), the SRAM clock drivers and the winner leaf's room for five sinks, on the final database or `ODB` |
 | `make clock-leaves` | Register clock arrivals at SS by clock gate, floorplan region, tree depth and the cells on the path, and the earliest and latest leaves, of the final database or `ODB` (`SPEF=global_route` times it on a new global route) |
-| `make check-cells` | SLVT share (at most 32%), utilization, core area and outline (1.3:1 within 1%) of the final database or `ODB` |
+| `make check-cells` | SLVT share (at most 32%), the spare cells by kind with their count and area, utilization, core area and outline (1.3:1 within 1%) of the final database or `ODB` |
 | `make eco-ready` | Compare-and-select slack at SS (at least 126 ps), free sites beside the compare, the winner leaves with five more sinks and the scan order there, on the final database or `ODB` |
-| `make picture` | The small layout picture in `runs/` |
+| `make picture` | The small layout picture and the picture of the spare islands in `runs/` |
 | `python3 model/make_cases.py` | Writes the test cases in `tests/cases` from the reference model; `model/make_eco_cases.py` writes the ECO's tie cases and results |
 | `signoff run signoff/rusizi_bpr.toml` | Every sign-off check of the base; `-D build=DIR` judges another build; `signoff/rusizi_bpr_eco.toml` judges the ECO revision |
 
