@@ -215,6 +215,10 @@ Cells                           86,768 standard cells, 18.4% SLVT, 57.95% utiliz
 Spares                          1,136 cells in 71 islands, 147.0 um2
 =============================== ======================================================
 
+``runs/spares.png`` (``scripts/spare_picture.tcl`` on this build's final
+database) shows the islands: red on ``core_clk`` or without a clock, blue on
+``ring_clk``, over the macros in grey.
+
 Against release 1.2, hold at FF rose from 8.2 to 10.0 ps and no longer binds
 at an SRAM input, the outputs keep +50.4 ps against the mean (release 1.2:
 -2.1 ps against the mean), and register setup fell from +14.2 to +5.3 ps at an
