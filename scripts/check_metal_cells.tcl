@@ -3,7 +3,8 @@
 # Compare every instance of a metal-only revision, fill and spares included, with the
 # ECO revision's final database: name, master, location and orientation must all match
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/rusizi_bpr_metal"}]
-set start_odb [expr {[info exists ::env(START_ODB)] ? $::env(START_ODB) : "build/rusizi_bpr_eco/final/final.odb"}]
+set start_build [expr {[info exists ::env(BASE)] ? $::env(BASE) : "build/rusizi_bpr_eco"}]
+set start_odb [expr {[info exists ::env(START_ODB)] ? $::env(START_ODB) : "$start_build/final/final.odb"}]
 set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$build/final/final.odb"}]
 set report_file $build/reports/metal_cells.rpt
 source [file join [file dirname [info script]] check_items.tcl]

@@ -192,45 +192,60 @@ proc wire_shapes {net} {
   global iterator path path_shape
   set shapes [dict create]
   set length 0
+  set box {}
   if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-    return [list $shapes 0]
+    return [list $shapes 0 $box]
   }
   $iterator begin [$net getWire]
   while {[$iterator getNextPath $path]} {
     while {[$iterator getNextShape $path_shape]} {
       set shape [odb::dbWirePathShape_shape_get $path_shape]
-      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      set rect [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      set box [bounds $box $rect]
       if {[$shape isVia]} {
         set via [$shape getTechVia]
         if {$via eq "NULL"} {
           set via [$shape getVia]
         }
-        dict lappend shapes [via_layer $via] [list [$via getName] {*}$box]
+        dict lappend shapes [via_layer $via] [list [$via getName] {*}$rect]
       } else {
         set dx [expr {[$shape xMax] - [$shape xMin]}]
         set dy [expr {[$shape yMax] - [$shape yMin]}]
         incr length [expr {max($dx, $dy) - min($dx, $dy)}]
-        dict lappend shapes [[$shape getTechLayer] getName] $box
+        dict lappend shapes [[$shape getTechLayer] getName] $rect
       }
     }
   }
   dict for {layer list} $shapes {
     dict set shapes $layer [lsort $list]
   }
-  list $shapes $length
+  list $shapes $length $box
+}
+
+proc bounds {box rect} {
+  if {![llength $box] || ![llength $rect]} {
+    return [expr {[llength $box] ? $box : $rect}]
+  }
+  list [expr {min([lindex $box 0], [lindex $rect 0])}] [expr {min([lindex $box 1], [lindex $rect 1])}] \
+    [expr {max([lindex $box 2], [lindex $rect 2])}] [expr {max([lindex $box 3], [lindex $rect 3])}]
 }
 
 # Compare every net's wire, layer by layer
 puts "metal_report: comparing the wires of [llength [$block getNets]] nets"
 set changed {}
 set layer_nets [dict create]
+set touched_boxes {}
+set changed_boxes [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
-  lassign [wire_shapes $net] shapes length
-  lassign [wire_shapes [$start_block findNet $name]] start_shapes start_length
+  lassign [wire_shapes $net] shapes length box
+  lassign [wire_shapes [$start_block findNet $name]] start_shapes start_length start_box
+  if {[dict exists $touched $name]} {
+    lappend touched_boxes {*}[lmap item [list $box $start_box] {expr {[llength $item] ? [list $item] : [continue]}}]
+  }
   set layers {}
   foreach layer [lsort -unique [concat [dict keys $shapes] [dict keys $start_shapes]]] {
     set now [expr {[dict exists $shapes $layer] ? [dict get $shapes $layer] : {}}]
@@ -242,7 +257,34 @@ foreach net [$block getNets] {
   }
   if {[llength $layers]} {
     lappend changed [list $name $start_length $length $layers]
+    dict set changed_boxes $name [bounds $box $start_box]
   }
+}
+
+# Take a net that the stage did not touch as moved by the router's repair where its pins
+# stayed and its wire lies within 5 um of a touched net's. The detailed router may rip up
+# and route again a neighbour of a new wire to clear a spacing violation.
+proc near_touched {name} {
+  global changed_boxes touched_boxes dbu block start_block
+  if {[pins_of [$block findNet $name]] ne [pins_of [$start_block findNet $name]]} {
+    return 0
+  }
+  set reach [expr {5 * $dbu}]
+  lassign [dict get $changed_boxes $name] x0 y0 x1 y1
+  foreach box $touched_boxes {
+    lassign $box u0 v0 u1 v1
+    if {$x0 <= $u1 + $reach && $u0 <= $x1 + $reach && $y0 <= $v1 + $reach && $v0 <= $y1 + $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc pins_of {net} {
+  if {$net eq "NULL"} {
+    return {}
+  }
+  lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
 }
 set gone {}
 foreach net [$start_block getNets] {
@@ -256,15 +298,19 @@ say "Nets routed again"
 say [format "  %-40s %9s %9s %9s  %s" net "old um" "new um" "added um" "layers changed"]
 set added 0
 set others {}
+set repaired {}
 foreach item [lsort -index 0 $changed] {
   lassign $item name start_length length layers
   set delta [expr {($length - $start_length) / double($dbu)}]
   set added [expr {$added + $delta}]
-  set origin [expr {[dict exists $touched $name] ? "" : " (not touched)"}]
+  set origin ""
   if {[dict exists $touched $name] && [dict get $touched $name] eq "router"} {
     set origin " (pin access repair)"
-  }
-  if {![dict exists $touched $name]} {
+  } elseif {![dict exists $touched $name] && [near_touched $name]} {
+    set origin " (router's repair beside a new wire)"
+    lappend repaired $name
+  } elseif {![dict exists $touched $name]} {
+    set origin " (not touched)"
     lappend others $name
   }
   say [format "  %-40s %9.2f %9.2f %+9.2f  %s%s" $name [expr {$start_length / double($dbu)}] \
@@ -276,8 +322,9 @@ say "Layers whose shapes changed"
 foreach layer [lsort [dict keys $layer_nets]] {
   say [format "  %-4s %4d nets" $layer [llength [dict get $layer_nets $layer]]]
 }
+say "  [llength $repaired] nets that the stage did not touch were moved by the router beside a new wire [join [lrange $repaired 0 9] {, }]"
 check wires/others [expr {[llength $others] == 0}] \
-  "[llength $others] nets changed that the stage did not touch [join [lrange $others 0 9] {, }]"
+  "[llength $others] nets changed away from the touched nets [join [lrange $others 0 9] {, }]"
 check wires/removed [expr {[llength $gone] == 0}] \
   "[llength $gone] nets of the ECO revision are gone [join [lrange $gone 0 9] {, }]"
 set frozen_layers {V7 M8 V8 M9}
@@ -313,12 +360,6 @@ foreach item $changed {
   if {[dict exists $clock_nets [lindex $item 0]]} {
     lappend clock_changed [lindex $item 0]
   }
-}
-proc pins_of {net} {
-  if {$net eq "NULL"} {
-    return {}
-  }
-  lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
 }
 foreach name [dict keys $clock_nets] {
   if {[pins_of [$block findNet $name]] ne [pins_of [$start_block findNet $name]] && $name ni $clock_changed} {
