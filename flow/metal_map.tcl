@@ -232,26 +232,39 @@ proc member_point {member} {
   expr {[lindex $member 0] eq "point" ? [lindex $member 1] : [lindex $position [lindex $member 1]]}
 }
 
+# Weigh a tapped net ten times, so that its reader takes the spare nearest the tapped pin
+# and the tapped logic sees little wire
+proc net_weight {key} {
+  expr {[lindex $key 0] eq "tap" ? 10 : 1}
+}
+
+# Give the weighted mean of the other pins on a node's nets
+proc pin_mean {index} {
+  global node_nets members
+  set x_sum 0.0
+  set y_sum 0.0
+  set count 0
+  foreach key [lindex $node_nets $index] {
+    set weight [net_weight $key]
+    foreach member [dict get $members $key] {
+      if {$member ne [list node $index]} {
+        lassign [member_point $member] x y
+        set x_sum [expr {$x_sum + $weight * $x}]
+        set y_sum [expr {$y_sum + $weight * $y}]
+        incr count $weight
+      }
+    }
+  }
+  expr {$count ? [list [expr {$x_sum / $count}] [expr {$y_sum / $count}]] : ""}
+}
+
 proc settle {} {
-  global nodes node_nets members position mapped
+  global nodes position mapped
   for {set pass 0} {$pass < 40} {incr pass} {
     for {set index 0} {$index < [llength $nodes]} {incr index} {
-      if {[lindex $mapped $index] ne ""} {
-        continue
-      }
-      set xs {}
-      set ys {}
-      foreach key [lindex $node_nets $index] {
-        foreach member [dict get $members $key] {
-          if {$member ne [list node $index]} {
-            lassign [member_point $member] x y
-            lappend xs $x
-            lappend ys $y
-          }
-        }
-      }
-      if {[llength $xs]} {
-        lset position $index [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+      set mean [pin_mean $index]
+      if {[lindex $mapped $index] eq "" && $mean ne ""} {
+        lset position $index $mean
       }
     }
   }
@@ -354,7 +367,7 @@ proc net_length {key} {
     lappend xs $x
     lappend ys $y
   }
-  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+  expr {[net_weight $key] * ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}
 }
 
 proc nodes_length {indices} {
@@ -383,19 +396,7 @@ for {set pass 0} {$pass < 10} {incr pass} {
     lassign [lindex $nodes $index] kind name clock
 
     # Try the free spares nearest the mean of the node's other pins
-    set xs {}
-    set ys {}
-    foreach key [lindex $node_nets $index] {
-      foreach member [dict get $members $key] {
-        if {$member ne [list node $index]} {
-          lassign [member_point $member] x y
-          lappend xs $x
-          lappend ys $y
-        }
-      }
-    }
-    set target [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-    foreach candidate [lrange [ranked_spares $index $target] 0 7] {
+    foreach candidate [lrange [ranked_spares $index [pin_mean $index]] 0 7] {
       lassign $candidate gap spare_kind spare_index
       set spare [lindex [dict get $free $spare_kind] $spare_index]
       if {$spare eq ""} {
@@ -437,7 +438,7 @@ for {set pass 0} {$pass < 10} {incr pass} {
     break
   }
 }
-puts [format "metal_map: %.1f um of half-perimeter wire after the nearest-spare choice, %.1f um after %d passes of moves and swaps" \
+puts [format "metal_map: %.1f um of weighted half-perimeter wire after the nearest-spare choice, %.1f um after %d passes of moves and swaps" \
   [expr {$greedy_length / $dbu}] [expr {[total_length] / $dbu}] [expr {$pass + 1}]]
 
 # Clear dont-touch on what is rewired, and set it again afterwards

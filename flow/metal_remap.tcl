@@ -262,6 +262,37 @@ foreach end $eco_ends {
   lappend ends [lreplace $end end end [reference o_$index]]
   incr index
 }
+
+# Read a tapped net through one spare buffer where more than one gate reads it, so that
+# the tapped logic (the compare and select for one) sees a single extra pin
+set tap_loads [dict create]
+foreach gate $gates {
+  foreach {pin reference} [lindex $gate 2] {
+    if {$pin ne "Y" && [lindex $reference 0] eq "tap"} {
+      dict incr tap_loads $reference
+    }
+  }
+}
+foreach end $ends {
+  if {[lindex $end end 0] eq "tap"} {
+    dict incr tap_loads [lindex $end end]
+  }
+}
+dict for {tap count} $tap_loads {
+  if {$count < 2 || ![dict exists $kind_masters buf]} {
+    continue
+  }
+  set buffered [list net [dict size $new_nets]]
+  dict set new_nets "tap [dict size $new_nets]" [dict size $new_nets]
+  set gates [lmap gate $gates {
+    lassign $gate name kind connections
+    list $name $kind [lmap item $connections {expr {$item eq $tap ? $buffered : $item}}]
+  }]
+  set ends [lmap end $ends {expr {[lindex $end end] eq $tap ? [lreplace $end end end $buffered] : $end}}]
+  lappend gates [list g[llength $gates] buf [list A $tap Y $buffered]]
+  dict incr counts buf
+  puts "metal_remap: [lrange $tap 1 2] is read through a spare buffer by its $count loads"
+}
 puts "metal_remap: [llength $gates] gates ([join [lmap {kind count} [lsort -stride 2 $counts] {string cat "$count $kind"}] {, }]), [dict size $new_nets] nets"
 
 # Prove the gate list against the cone, each gate by its spare master's function

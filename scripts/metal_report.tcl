@@ -243,8 +243,10 @@ foreach net [$block getNets] {
   set name [$net getName]
   lassign [wire_shapes $net] shapes length box
   lassign [wire_shapes [$start_block findNet $name]] start_shapes start_length start_box
-  if {[dict exists $touched $name]} {
-    lappend touched_boxes {*}[lmap item [list $box $start_box] {expr {[llength $item] ? [list $item] : [continue]}}]
+  foreach item [list $box $start_box] {
+    if {[dict exists $touched $name] && [llength $item]} {
+      lappend touched_boxes $item
+    }
   }
   set layers {}
   foreach layer [lsort -unique [concat [dict keys $shapes] [dict keys $start_shapes]]] {
