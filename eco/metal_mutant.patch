@@ -11,7 +11,7 @@ which is one pass late when a pass's last candidate makes the last move.
  
    // SATD
    input  logic                        satd_valid,
-@@ -222,7 +223,7 @@
+@@ -227,7 +228,7 @@
      if (job_load) begin
        last_move <= 3'd0;
      end else if (move) begin
@@ -30,7 +30,7 @@ which is one pass late when a pass's last candidate makes the last move.
    input  logic                        step_done,
    input  logic [2*VECTOR_WIDTH-1:0]   best_vector,
    input  logic [1:0]                  best_slot,
-@@ -555,6 +556,7 @@
+@@ -566,6 +567,7 @@
    assign cand_index = index_q;
    assign cand_slot = slot_q;
    assign cand_final = index_q == 4'd8;
@@ -40,7 +40,7 @@ which is one pass late when a pass's last candidate makes the last move.
    assign job_release = state == RUN && last_read && !load && step_q == 2'd2 && pass_q == pass_last_q;
 --- a/rtl/rusizi_bpr.sv
 +++ b/rtl/rusizi_bpr.sv
-@@ -138,6 +138,7 @@
+@@ -140,6 +140,7 @@
    logic [3:0] cand_index;
    logic [1:0] cand_slot;
    logic cand_final;
@@ -48,7 +48,7 @@ which is one pass late when a pass's last candidate makes the last move.
    logic step_done;
    logic [2*VECTOR_WIDTH-1:0] best_vector;
    logic [1:0] best_slot;
-@@ -258,6 +259,7 @@
+@@ -270,6 +271,7 @@
      .cand_index         (cand_index),
      .cand_slot          (cand_slot),
      .cand_final         (cand_final),
@@ -56,7 +56,7 @@ which is one pass late when a pass's last candidate makes the last move.
      .step_done          (step_done),
      .best_vector        (best_vector),
      .best_slot          (best_slot),
-@@ -354,6 +356,7 @@
+@@ -366,6 +368,7 @@
      .cand_index   (cand_index),
      .cand_slot    (cand_slot),
      .cand_final   (cand_final),

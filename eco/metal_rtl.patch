@@ -20,7 +20,7 @@
    logic job_clk;
    logic cand_clk;
    logic winner_clk;
-@@ -193,6 +197,35 @@
+@@ -193,6 +197,40 @@
      end
    end
  
@@ -40,10 +40,15 @@
 +  end
 +
 +  // Record the pass of the last move
-+  // The move taps take without changing it, so the compare path into the
-+  // winner gate keeps its depth. Pass 4 wraps the count to zero, which sets
-+  // bit 2.
-+  assign move = take && !centre;
++  // The move gate is an instance of its own, because synthesis would
++  // otherwise fold it into the compare and remake the compare cells. The
++  // compare path into the winner gate keeps its depth. Pass 4 wraps the
++  // count to zero, which sets bit 2.
++  bpr_move_tap u_move_tap (
++    .take   (take),
++    .centre (centre),
++    .move   (move)
++  );
 +
 +  always_ff @(posedge clk) begin
 +    if (job_load) begin
@@ -56,7 +61,7 @@
    // Check that one candidate is pending at a time
    always_ff @(posedge clk) begin
      if (!rst) begin
-@@ -200,4 +233,11 @@
+@@ -200,4 +238,24 @@
      end
    end
  
@@ -66,6 +71,19 @@
 +      assert (!(job_load && (satd_valid || cost_valid_q)));
 +    end
 +  end
++
++endmodule
++
++// Move tap of the running best
++
++(* keep_hierarchy *)
++module bpr_move_tap (
++  input  logic take,
++  input  logic centre,
++  output logic move
++);
++
++  assign move = take & ~centre;
 +
  endmodule
 --- a/rtl/bpr_seq.sv
@@ -102,7 +120,7 @@
    // Track the stream position
 --- a/rtl/rusizi_bpr.sv
 +++ b/rtl/rusizi_bpr.sv
-@@ -142,6 +142,7 @@
+@@ -144,6 +144,7 @@
    logic [2*VECTOR_WIDTH-1:0] best_vector;
    logic [1:0] best_slot;
    logic [COST_WIDTH-1:0] best_cost;
@@ -110,7 +128,7 @@
  
    // Synchronize both resets in their own domains
    bpr_sync u_core_rst_sync (
-@@ -260,7 +261,8 @@
+@@ -272,7 +273,8 @@
      .step_done          (step_done),
      .best_vector        (best_vector),
      .best_slot          (best_slot),
@@ -120,7 +138,7 @@
    );
  
    // Interpolation
-@@ -357,7 +359,8 @@
+@@ -369,7 +371,8 @@
      .step_done    (step_done),
      .best_vector  (best_vector),
      .best_slot    (best_slot),

@@ -5,6 +5,7 @@ module bpr_ring (
   input  logic        ring_rst,
   input  logic        core_clk,
   input  logic        core_rst,
+  input  logic        ring_rst_core,
   input  logic        ring_in_valid,
   output logic        ring_in_ready,
   input  logic [31:0] ring_in_data,
@@ -230,11 +231,17 @@ module bpr_ring (
   // Core domain
 
   // Settings transfer, core half
+  // The request and the snapshot are defined only once the ring's reset has acted, so no
+  // transfer starts while the ring reset input, synchronized to core_clk, is asserted.
+  logic settings_take;
+
+  assign settings_take = settings_request_core & ~settings_ack & ~ring_rst_core;
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       settings_ack <= 1'b0;
       settings_valid <= 1'b0;
-    end else if (settings_request_core && !settings_ack) begin
+    end else if (settings_take) begin
       settings_ack <= 1'b1;
       settings_valid <= 1'b1;
     end else if (!settings_request_core) begin
@@ -243,7 +250,7 @@ module bpr_ring (
   end
 
   always_ff @(posedge core_clk) begin
-    if (settings_request_core && !settings_ack) begin
+    if (settings_take) begin
       lambda <= settings_lambda;
       pass_cap_minus_one <= settings_pass_cap;
     end

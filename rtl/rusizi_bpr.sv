@@ -49,8 +49,10 @@ module rusizi_bpr
   // resets
   logic core_rst_sync_n;
   logic ring_rst_sync_n;
+  logic ring_rst_core_sync_n;
   logic rst;
   logic ring_rst;
+  logic ring_rst_core;
 
   // settings and status
   logic settings_valid;
@@ -156,8 +158,17 @@ module rusizi_bpr
     .q   (ring_rst_sync_n)
   );
 
+  // The core domain also follows the ring reset input: until the ring's reset has acted, the
+  // ring's half of the settings handshake holds its power-up state.
+  bpr_sync u_ring_rst_core_sync (
+    .clk (core_clk),
+    .d   (ring_rst_n),
+    .q   (ring_rst_core_sync_n)
+  );
+
   assign rst = !core_rst_sync_n;
   assign ring_rst = !ring_rst_sync_n;
+  assign ring_rst_core = !ring_rst_core_sync_n;
 
   // Scan chains are stitched after placement
   assign scan_out = 9'd0;
@@ -168,6 +179,7 @@ module rusizi_bpr
     .ring_rst           (ring_rst),
     .core_clk           (core_clk),
     .core_rst           (rst),
+    .ring_rst_core      (ring_rst_core),
     .ring_in_valid      (ring_in_valid),
     .ring_in_ready      (ring_in_ready),
     .ring_in_data       (ring_in_data),

@@ -33,11 +33,21 @@ module ring_tb;
   logic [1:0]  pass_cap_minus_one;
   logic [15:0] result_count = '0;
 
+  // The ring reset as the core domain sees it, through a synchronizer as in the top level
+  logic ring_rst_core;
+
+  bpr_sync u_ring_rst_core_sync (
+    .clk (core_clk),
+    .d   (ring_rst),
+    .q   (ring_rst_core)
+  );
+
   bpr_ring u_ring (
     .ring_clk           (ring_clk),
     .ring_rst           (ring_rst),
     .core_clk           (core_clk),
     .core_rst           (core_rst),
+    .ring_rst_core      (ring_rst_core),
     .ring_in_valid      (ring_in_valid),
     .ring_in_ready      (ring_in_ready),
     .ring_in_data       (ring_in_data),
