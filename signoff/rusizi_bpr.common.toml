@@ -20,13 +20,13 @@ reason = "scan flops are swapped in and stitched into chains after placement"
 
 [[allow]]
 what = "constant_output"
-names = ["result_data[66]", "result_data[67]", "result_data[68]", "result_data[69]", "result_data[70]",
-  "result_data[71]", "result_data[72]", "result_data[73]", "result_data[74]", "result_data[75]",
-  "result_data[76]", "result_data[77]", "result_data[78]", "result_data[79]", "result_data[80]",
-  "result_data[81]", "result_data[82]", "result_data[83]", "result_data[84]", "result_data[85]",
-  "result_data[86]", "result_data[87]", "result_data[88]", "result_data[89]", "result_data[90]",
-  "result_data[91]", "result_data[92]", "result_data[93]", "result_data[94]", "result_data[95]"]
-reason = "result bits 95 to 66 are zero by the specification (Rusizi-BPR interface, result port)"
+names = ["result_data[69]", "result_data[70]", "result_data[71]", "result_data[72]",
+  "result_data[73]", "result_data[74]", "result_data[75]", "result_data[76]", "result_data[77]",
+  "result_data[78]", "result_data[79]", "result_data[80]", "result_data[81]", "result_data[82]",
+  "result_data[83]", "result_data[84]", "result_data[85]", "result_data[86]", "result_data[87]",
+  "result_data[88]", "result_data[89]", "result_data[90]", "result_data[91]", "result_data[92]",
+  "result_data[93]", "result_data[94]", "result_data[95]"]
+reason = "result bits 95 to 69 are zero in every revision (Rusizi-BPR interface, result port)"
 
 [[allow]]
 what = "unread_input"
@@ -46,9 +46,9 @@ reason = "asynchronous core reset into its two-flop synchronizer, then a synchro
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["u_ring_rst_sync.stage"]
+to = ["u_ring_rst_sync.stage", "u_ring_rst_core_sync.stage"]
 modes = ["func"]
-reason = "asynchronous ring reset into its two-flop synchronizer, then a synchronous reset"
+reason = "asynchronous ring reset into two-flop synchronizers, on ring_clk for the ring's synchronous reset and on core_clk to hold off the settings transfer"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -35,3 +35,8 @@ reason = "the ECO revision changes only the running best's compare and select, o
 figure = "eco_instances"
 value = "cells_added + cells_moved"
 max = 400
+
+[[allow]]
+what = "constant_output"
+names = ["result_data[66]", "result_data[67]", "result_data[68]"]
+reason = "result bits 68 to 66 are zero in this revision, and only the metal-only revision carries LAST_MOVE in them (Rusizi-BPR interface, sections result port and Metal-only revision)"
