@@ -21,7 +21,7 @@ OPENROAD ?= openroad
 SIGNOFF ?= signoff
 PYTHON_EXE ?= python3
 
-.PHONY: all release base-release eco-release metal-release eco-unit synth synth-modules floorplan sources place cts grt route finish gds views signoff base-signoff eco-signoff check-floorplan check-clocks clock-leaves unit-regions sram-hold-buffers spare-selftest check-cells eco-ready early function turnaround scan-sim reset-sim trace-digests trace-check eco eco-src eco-bench base-views eco-views metal-views views-selftest eco-cases metal-cases metal-bench metal-src metal-synth metal metal-report check-metal-cells metal-signoff eco-synth gate-equiv ci picture clean FORCE
+.PHONY: all release base-release eco-release metal-release eco-unit synth synth-modules floorplan sources place cts grt route finish gds views signoff base-signoff eco-signoff check-floorplan check-clocks clock-leaves unit-regions sram-hold-buffers spare-selftest check-cells eco-ready early function turnaround scan-sim reset-sim trace-digests trace-check ring-equiv eco eco-src eco-bench base-views eco-views metal-views views-selftest eco-cases metal-cases metal-bench metal-src metal-synth metal metal-report check-metal-cells metal-signoff eco-synth gate-equiv ci picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -479,6 +479,10 @@ gate-equiv:
 	  done; \
 	done; \
 	exit $$status
+
+# Ring slave proved equal to its revision before the ring reset hold-off while the reset is released
+ring-equiv:
+	sh scripts/ring_reset_equiv.sh
 
 # Cycle trace digests of the testbench runs: write them, or check the RTL against them
 trace-digests:
