@@ -60,7 +60,8 @@
       "+test=both_reset",
       "+test=transfer_reset",
       "+test=ring_writes",
-      "+test=phase"
+      "+test=phase",
+      "+test=powerup +verilator+rand+reset+1"
     ],
     "timescale": "1ns/1ps"
   },

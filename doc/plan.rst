@@ -610,6 +610,7 @@ Run                Exercises
 ``transfer_reset`` Each reset in each cycle of a transfer between the clocks
 ``ring_writes``    Back-to-back writes and writes during a transfer
 ``phase``          Transfers at both alignments of ``pixel_phase``
+``powerup``        Power-up from all ones, ring reset held past the fill
 ================== ==========================================================
 
 The project's own scripts cover the targets that the sign-off command does

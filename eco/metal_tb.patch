@@ -1,6 +1,6 @@
 --- a/tb/bpr_tb.sv
 +++ b/tb/bpr_tb.sv
-@@ -151,8 +151,8 @@
+@@ -155,8 +155,8 @@
      $display("[%0d] phase: %s", core_cycle, name);
    endtask
  
@@ -11,7 +11,7 @@
  
    // case storage
    logic [127:0] job_mem [MAX_JOBS];
-@@ -224,12 +224,16 @@
+@@ -228,12 +228,16 @@
  
    function automatic string result_text(input logic [95:0] value);
      string text;
@@ -31,7 +31,7 @@
    // playlist of case jobs, in the order that fills, jobs and results follow
    int play [MAX_PLAY];
    int play_len;
-@@ -1032,13 +1036,85 @@
+@@ -1050,13 +1054,85 @@
      check_status("after the workload");
    endtask
  
@@ -122,7 +122,7 @@
      foreach (sets[s]) begin
        load_set(sets[s], first[s], count[s]);
        for (int j = first[s]; j < first[s] + count[s]; j++) play_add(j);
-@@ -1050,6 +1126,13 @@
+@@ -1068,6 +1144,13 @@
        wait_results(end_pos[s]);
        $display("[%0d] case set %s done", core_cycle, sets[s]);
      end

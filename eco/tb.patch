@@ -1,6 +1,6 @@
 --- a/tb/bpr_tb.sv
 +++ b/tb/bpr_tb.sv
-@@ -151,6 +151,9 @@
+@@ -155,6 +155,9 @@
      $display("[%0d] phase: %s", core_cycle, name);
    endtask
  
@@ -10,7 +10,7 @@
    // case storage
    logic [127:0] job_mem [MAX_JOBS];
    logic [95:0] expected_mem [MAX_JOBS];
-@@ -188,7 +191,7 @@
+@@ -192,7 +195,7 @@
      logic [31:0] count_mem [1];
      int fd;
      prefix = {"tests/cases/", name};
@@ -19,7 +19,7 @@
      foreach (suffixes[i]) begin
        fd = $fopen({prefix, suffixes[i]}, "r");
        if (fd == 0) begin
-@@ -206,7 +209,7 @@
+@@ -210,7 +213,7 @@
        finish_bench();
      end
      $readmemh({prefix, ".jobs.hex"}, job_mem, first, first + count - 1);
@@ -28,7 +28,7 @@
      $readmemh({prefix, ".fill.hex"}, beat_mem, first * BLOCK_BEATS, (first + count) * BLOCK_BEATS - 1);
      for (int j = first; j < first + count; j++) begin
        job_name[j] = $sformatf("%s:%0d", name, j - first);
-@@ -1031,11 +1034,11 @@
+@@ -1049,11 +1052,11 @@
  
    // directed: every case set that covers a design review finding
    task automatic run_directed();

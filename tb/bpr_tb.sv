@@ -17,6 +17,7 @@ module bpr_tb;
   localparam int CORE_RESET_CYCLES = 4;
   localparam int RING_RESET_CYCLES = 4;
   localparam real RING_PERIOD = 10.0;
+  localparam real POWERUP_RING_RESET_NS = 3000.0;
 
   // a domain's registers clear at this rising edge of its clock after its reset is asserted
   localparam int RESET_EDGES = 3;
@@ -114,6 +115,9 @@ module bpr_tb;
   longint core_cycle;
   longint ring_cycle;
   bit bench_started = 1'b0;
+
+  // left without an initial value, so that it shows how the simulator started the flops
+  logic [63:0] start_state;
 
   task automatic finish_bench();
     if (error_count == 0) begin
@@ -297,6 +301,10 @@ module bpr_tb;
   bit stability_last_transfer;
   logic [98:0] stability_last;
 
+  // set while ring_rst_n has stayed low since the core's reset acted
+  bit ring_held_since_core_reset;
+  bit early_ready_reported;
+
   task automatic restart_sources();
     fill_pos = result_pos;
     fill_beat = 0;
@@ -320,6 +328,8 @@ module bpr_tb;
       core_reset_count++;
       if (core_reset_count == RESET_EDGES + 1) begin
         core_reset_acted = 1'b1;
+        ring_held_since_core_reset = !ring_rst_n;
+        early_ready_reported = 1'b0;
         restart_sources();
       end
     end else if (core_reset_phase == 1) begin
@@ -340,6 +350,10 @@ module bpr_tb;
     if (core_outputs_reset && (fill_tready || job_ready || result_valid)) begin
       report_error($sformatf("core in reset but fill_tready %b job_ready %b result_valid %b",
                              fill_tready, job_ready, result_valid));
+    end
+    if (ring_held_since_core_reset && job_ready && !early_ready_reported) begin
+      report_error("job_ready high while ring_rst_n has stayed low since the core reset acted, so the core holds no settings from the ring");
+      early_ready_reported = 1'b1;
     end
     observed = {fill_tready, job_ready, result_valid, result_data};
     if (stability_armed && core_reset_phase == 0 && !stability_last_transfer && observed != stability_last) begin
@@ -426,6 +440,9 @@ module bpr_tb;
         report_error($sformatf("job %0d accepted before the last beat of its fill (beat %0d of block %0d taken so far)",
                                job_pos, fill_beat, fill_pos));
       end
+      if (ring_held_since_core_reset) begin
+        report_error($sformatf("job %0d accepted while ring_rst_n has stayed low since the core reset acted", job_pos));
+      end
       last_core_transfer = core_cycle;
       job_accept_cycle[job_pos] = core_cycle;
       job_clean[job_pos] = result_pos == job_pos;
@@ -492,6 +509,7 @@ module bpr_tb;
   always @(posedge core_clk) begin
     core_cycle++;
     track_core_reset();
+    if (ring_rst_n) ring_held_since_core_reset = 1'b0;
 
     // leave the ports alone until the first reset has cleared the core registers
     if (core_reset_acted) begin
@@ -1471,6 +1489,60 @@ module bpr_tb;
     finish_run("after single-cycle transfers");
   endtask
 
+  // Power-up: both resets are asserted before the first clock edge, the core's is released
+  // after its minimum of 4 cycles and the ring's is held well past one block's fill, while
+  // the block and its job are offered at once. Run it with +verilator+rand+reset+1: every
+  // flop then starts at one, and the ring's settings request and snapshot (LAMBDA 0xFFFF)
+  // read as a transfer until the ring's reset acts.
+  task automatic run_powerup();
+    longint release_cycle;
+
+    // The SRAM wrappers' request flops start at one too, so their collision checks are
+    // switched off until the core reset has cleared them.
+    $assertoff(0, dut);
+    if (start_state === '1) begin
+      $display("power-up from all ones: the ring's settings request and snapshot start at one");
+    end else if (start_state === '0) begin
+      report_error("every flop started at zero, so the ring's settings request powers up low and the test shows nothing");
+    end else begin
+      $display("power-up from another start (probe %h)", start_state);
+    end
+    load_reset_set();
+    play_add(default_job);
+
+    // offer the job at once, as the ring will show these values once its reset ends
+    confirmed_epoch = settings_epoch;
+    fill_limit = MAX_PLAY;
+    job_limit = MAX_PLAY;
+    phase($sformatf("power-up: core reset for %0d cycles, ring reset for %0.0f ns, block and job %s offered at once",
+                    CORE_RESET_CYCLES, POWERUP_RING_RESET_NS, job_name[default_job]));
+
+    // release the core reset at its minimum length
+    #(core_period * CORE_RESET_CYCLES - $realtime);
+    core_rst_n = 1'b1;
+    wait_core(4);
+    $asserton(0, dut);
+    bench_started = 1'b1;
+    last_core_transfer = core_cycle;
+
+    // hold the ring reset past the fill
+    #(POWERUP_RING_RESET_NS - $realtime);
+    if (fill_pos < 1) begin
+      report_error($sformatf("the fill had reached only beat %0d when ring_rst_n was released, so job_ready was never put to the test",
+                             fill_beat));
+    end
+    ring_rst_n = 1'b1;
+    release_cycle = core_cycle;
+    $display("[%0d] ring reset released at %0.3f ns, block filled, %0d jobs accepted", core_cycle, $realtime, job_pos);
+    wait_results(1);
+    $display("[%0d] the job was accepted %0d core cycles (%0.1f ns) after the ring reset was released",
+             core_cycle, job_accept_cycle[0] - release_cycle, real'(job_accept_cycle[0] - release_cycle) * core_period);
+    finish_run("after power-up");
+    check_register(ADDR_LAMBDA, LAMBDA_RESET, "LAMBDA after power-up");
+    check_register(ADDR_PASS_CAP, {14'd0, PASS_CAP_RESET}, "PASS_CAP after power-up");
+    check_register(ADDR_SYNC, 16'h0000, "SYNC after power-up");
+  endtask
+
   // cycle trace on +trace
   // Print a TRACE line for each completed transfer, since the bench writes no
   // files. Cycles count in the port's own clock from the first edge that
@@ -1549,6 +1621,8 @@ module bpr_tb;
     core_reset_count = 0;
     core_outputs_reset = 1'b0;
     core_restarts = 0;
+    ring_held_since_core_reset = 1'b0;
+    early_ready_reported = 1'b0;
     stability_armed = 1'b0;
     stability_last_transfer = 1'b0;
     stability_last = '0;
@@ -1591,15 +1665,17 @@ module bpr_tb;
     $display("test %s, seed %0d, core_clk %0.3f ns, ring_clk %0.1f ns, SAMPLES_PER_CYCLE %0d",
              test_name, seed, core_period, RING_PERIOD, SAMPLES_PER_CYCLE);
 
-    // release both resets from time zero
-    #(RING_PERIOD * 6);
-    ring_rst_n = 1'b1;
-    @(posedge core_clk);
-    #(core_period * 0.3);
-    core_rst_n = 1'b1;
-    wait_core(4);
-    bench_started = 1'b1;
-    last_core_transfer = core_cycle;
+    // release both resets from time zero, except at power-up, whose test releases them
+    if (test_name != "powerup") begin
+      #(RING_PERIOD * 6);
+      ring_rst_n = 1'b1;
+      @(posedge core_clk);
+      #(core_period * 0.3);
+      core_rst_n = 1'b1;
+      wait_core(4);
+      bench_started = 1'b1;
+      last_core_transfer = core_cycle;
+    end
 
     case (test_name)
       "workload": run_workload();
@@ -1611,6 +1687,7 @@ module bpr_tb;
       "transfer_reset": run_transfer_reset();
       "ring_writes": run_ring_writes();
       "phase": run_phase();
+      "powerup": run_powerup();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
 
