@@ -62,3 +62,23 @@ After the testbench stopped judging ports before each domain's first reset
 (commit 637740d), ``--only coverage,mutants`` gave 97.1% of lines and 94.9%
 of branches, 29 of 30 mutants killed over all modules and 19 of 20 in the
 control logic, with the same two survivors.
+
+The RTL of commit 20bedb4 rewrote the core half of the settings transfer,
+which moved the draw. ``make function`` on it, with the testbench that adds
+``+test=powerup`` (record *Power-up with a long ring reset*), again killed 29
+of 30 mutants over all modules and 19 of 20 in the control logic. The
+survivors were the ``bpr_interp`` one above and a new one in ``bpr_ring``::
+
+   note: survivor 31 (all): rtl/bpr_interp.sv:326: bit 0 of a constant inverted in 's5_line_enable <= '0;', in the logic of u_interp.s5_line_enable (Yosys's $mux, pin A, bit 0 of 2)
+   note: survivor 105 (control): rtl/bpr_ring.sv:253: u_ring.settings_take stuck at 1 as the condition of 'if (settings_take) begin', in the logic of u_ring.lambda
+
+Survivor 105 loads the core's LAMBDA and pass cap registers from the
+snapshot in every cycle, while ``settings_valid`` and the acknowledge still
+follow the handshake. The registers then take a new snapshot about two
+``core_clk`` cycles before the handshake would load them, and a job copies
+them only when it is accepted. A job accepted in those cycles would start on
+the new settings instead of the old ones. The specification gives no latency
+for the transfer, so both outcomes are allowed, and a testbench at the ports
+cannot tell the mutant from the design. The mutant leaves the snapshot's
+capture unqualified, which is a matter for the crossing check, not the
+testbench.

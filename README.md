@@ -115,7 +115,8 @@ proved. The ECO revision's change stands as a patch in `eco/`. The outline, a di
 on and is a goal of the locked limits.
 
 The block is flat, so flat timing across a hierarchy has nothing to judge.
-Two mutants survive, both reset values whose effect no port can show
+Two mutants survive that no check at the ports can catch, a reset value in
+`bpr_interp` and the load enable of the core's settings registers
 (`runs/mutants.rst`).
 
 ## Tools
