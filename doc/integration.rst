@@ -52,8 +52,9 @@ The positions are read from the final DEF of 9a78d15, and ``flow/pins.tcl``
 places them. ``core_clk`` sits at the middle of the south edge. The pin placer
 interleaves the bits of the fill bus and of the job and result buses, so you
 take the position of each bit from the LEF abstract of the build that you
-receive. Bits 95 to 66 of ``result_data`` are always zero, and bits 255 to 240
-of ``fill_tdata`` are not read.
+receive. Bits 95 to 66 of ``result_data`` (95 to 69 in the metal-only
+revision) are zero in every result, and bits 255 to 240 of ``fill_tdata`` are
+not read.
 
 Clocks
 ------
@@ -137,13 +138,13 @@ Reset          Minimum length Clears                                         Lea
 While a domain is in reset its ports accept nothing: ``fill_tready``,
 ``job_ready`` and ``result_valid`` are low in a core reset, and
 ``ring_in_ready`` and ``ring_out_valid`` in a ring reset. After a core reset
-``job_ready`` rises only when settings have arrived from the ring, typically
-within ten ring cycles. Fills and jobs carry no tag and are paired by order,
-so after a core reset the reference cache and motion estimation must both
-restart from the same block, with its first fill beat and its job. After a
-ring reset the defaults are sent to the core, so you program LAMBDA and
-PASS_CAP again and wait for SYNC bit 0 to read low (*Rusizi-BPR interface*,
-sections "Resets" and "Settings and status").
+``job_ready`` rises only when settings have arrived from the ring, within 16
+ring cycles once both resets have ended. Fills and jobs carry no tag and are
+paired by order, so after a core reset the reference cache and motion
+estimation must both restart from the same block, with its first fill beat
+and its job. After a ring reset the defaults are sent to the core, so you
+program LAMBDA and PASS_CAP again and wait for SYNC bit 0 to read low
+(*Rusizi-BPR interface*, sections "Resets" and "Settings and status").
 
 The SDC bounds each reset from its pin to its synchronizer within one
 ``core_clk`` period (842 ps) and checks no hold on it. The Liberty views carry

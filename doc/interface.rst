@@ -118,10 +118,13 @@ sampled one edge earlier was high.
 A transfer happens at a transfer edge where valid and ready are both high.
 The block changes ``fill_tready``, ``job_ready``, ``result_valid`` and
 ``result_data`` only at transfer edges, so they are stable over a whole
-pixel clock cycle. It reads ``fill_*``, ``job_*`` and ``result_ready`` as
-registered at the edge before the transfer edge. Your drivers must
-therefore change them only at pixel clock edges, which a 594 MHz register
-does. Holding ``pixel_phase`` constant is not supported.
+pixel clock cycle. A core reset clears ``fill_tready``, ``job_ready`` and
+``result_valid`` at the third ``core_clk`` edge after ``core_rst_n`` is
+asserted, which need not be a transfer edge. The block reads ``fill_*``,
+``job_*`` and ``result_ready`` as registered at the edge before the transfer
+edge. Your drivers must therefore change them only at pixel clock edges,
+which a 594 MHz register does. Holding ``pixel_phase`` constant is not
+supported.
 
 Fill port
 ---------
@@ -153,9 +156,10 @@ Bits above the last sample are ignored. The beats of one kind come in
 order: window row 0 left half (columns 0 to 23), row 0 right half (columns
 24 to 47), row 1 left half, and so on to row 47 right half; original rows 0
 to 15. Beats of different kinds may interleave in any order.
-``fill_tlast`` is set on the last beat of the block, whatever its kind. A
-block that does not have exactly 96, 96 and 16 beats of the three kinds
-leaves the window contents undefined; the block does not check this.
+``fill_tlast`` ends the block on a beat of any kind, a reserved beat
+included. The block does not check that a block has exactly 96, 96 and 16
+beats of the three kinds. If it does not, only that block's result is
+undefined, and the next block starts after its ``fill_tlast``.
 
 Samples are unsigned 10-bit values. Window row r, column c of list X holds
 the reference sample at picture position
@@ -198,8 +202,11 @@ Job port
 
 A job is accepted only when its bank is full, the block is idle and the core
 holds valid settings (see `Settings and status`_). ``job_ready`` is high
-exactly then, so a job sent before its fill waits until the fill's last beat
-has been taken.
+exactly then. It rises at the latest of three transfer edges: the first
+after the fill's last beat is taken, the first after the settings arrive,
+and, if a job ran before, the one at which that job's result is placed at
+the result port. A job sent before its fill therefore waits until the fill's
+last beat has been taken.
 
 .. list-table::
    :header-rows: 1
@@ -474,11 +481,16 @@ words out in the order that they came in.
 
 The slave forwards a word with RESP set unchanged. A command with HOP
 greater than zero is forwarded with HOP reduced by one. A command with HOP
-zero is served: a write updates the register, and the word is forwarded
-with RESP set and DATA unchanged; a read is forwarded with RESP set and
-DATA holding the register's value. The master sends commands with HOP equal
-to the slave's position in the chain, counted from zero, and receives
-responses at the chain's end.
+zero is served. A write updates the register, and the word is forwarded
+with RESP set and its other fields unchanged. A read is forwarded with RESP
+set, DATA holding the register's value and its other fields unchanged. The
+master sends commands with HOP equal to the slave's position in the chain,
+counted from zero, and receives responses at the chain's end.
+
+A word taken at one ``ring_clk`` edge is offered at ``ring_out`` from the
+next edge, or, behind a word not yet taken, from the edge that takes that
+word. ``ring_in_ready`` is low only while the slave holds two words or is in
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -502,8 +514,8 @@ responses at the chain's end.
      - STATUS
      - read only
      - 0x0000
-     - Results sent since the last core reset, modulo 65,536, as last
-       reported by the core
+     - Results taken at the result port since the last core reset, modulo
+       65,536, as last reported by the core
    * - 0x03
      - SYNC
      - read only
@@ -511,20 +523,20 @@ responses at the chain's end.
      - Bit 0 is high while the settings have not yet reached the core
 
 Writes to read-only or unused addresses are served and change nothing.
-Reads of unused addresses return zero. ``ring_in_ready`` is low while the
-ring logic is in reset.
+Reads of unused addresses return zero.
 
 Settings and status
 ~~~~~~~~~~~~~~~~~~~
 
-LAMBDA and PASS_CAP can be written in any ring cycle. A write sets a dirty
-flag. Whenever the transfer to the core is idle and the flag is set, the
-slave clears the flag, copies both registers into a snapshot and sends it to
-the core with a four-phase handshake. Writes during a transfer therefore set
-the flag again, and the last write always reaches the core. SYNC bit 0
-is high while the flag is set, a transfer is in progress or the core holds no
-settings, so when you read it low, the core holds the values that the ring
-shows.
+LAMBDA and PASS_CAP can be written in any ring cycle. A write to LAMBDA or
+PASS_CAP sets a dirty flag. Whenever the transfer to the core is idle and the
+flag is set, the slave clears the flag, copies both registers into a snapshot
+and sends it to the core with a four-phase handshake. Writes during a
+transfer therefore set the flag again, and the last write always reaches the
+core. SYNC bit 0 is high while the flag is set, a transfer is in progress or
+the core holds no settings, so when you read it low, the core holds the
+values that the ring shows. For up to four ring cycles after ``core_rst_n``
+is asserted, SYNC bit 0 can still read low.
 
 The core takes new settings at the next job that it accepts. A job in
 progress keeps the settings that it started with.
@@ -537,9 +549,9 @@ never runs a job on settings that the ring does not show, once SYNC bit 0 is
 low.
 
 The core sends its result count back the same way, whenever it changes or
-the slave asks for it after a ring reset. STATUS may lag the result port by
-a few ring cycles. After a core reset the core sends no count until it has
-received settings, so STATUS keeps the old count until then.
+the slave asks for it after a ring reset. STATUS follows the result port
+within 16 ring cycles. After a core reset the core sends no count until it
+has received settings, so STATUS keeps the old count until then.
 
 Resets
 ------
@@ -569,14 +581,15 @@ is released.
 Both clocks must run during a reset. A reset of one domain alone leaves the
 other domain running, and the handshakes between them recover without help:
 an interrupted transfer is either completed or repeated. The ring clock
-must be at least four times slower than ``core_clk``.
+must be at least four times slower than ``core_clk``. Its period may vary
+from cycle to cycle within that bound, and it may pause outside a reset.
 
 While its logic is in reset, no port accepts a transfer: ``fill_tready``,
 ``job_ready``, ``result_valid`` and ``ring_in_ready`` are low, and
 ``ring_out_valid`` is low. A transfer that completes at an edge before the
 reset takes effect is lost with the rest of the state. After a core reset,
-``job_ready`` rises only when settings have arrived from the ring, typically
-within ten ring cycles.
+``job_ready`` rises only when settings have arrived from the ring, within 16
+ring cycles once both resets have ended.
 
 Requests that meet
 ------------------
@@ -597,8 +610,10 @@ requesters are never active in the same cycle.
        empty or filling.
    * - ``u_orig``
      - Fill writes and target formation reads
-     - Formation goes first. The fill's write waits, and ``fill_tready``
-       drops while it waits. The two use different halves, so the order
+     - Formation goes first. An original row waits while formation reads,
+       and the fill holds one more row behind it. While both are held,
+       ``fill_tready`` is low whatever the kind of the next beat, for at
+       most 20 cycles at a time. The two use different halves, so the order
        does not change any data.
    * - ``u_pred_l0``, ``u_pred_l1``
      - Candidate writes and formation reads
