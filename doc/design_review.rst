@@ -8,7 +8,8 @@ then fixed, and the fix and the test or run that covers it are listed here.
 A second reading of the plan added findings S1 to S4. Findings R17 to R22
 and M1 to M11 cover the spare cells and the metal-only revision, the last
 from a reading of the specification and the plan alone before the
-revision's RTL was written.
+revision's RTL was written. Finding P1 was shown later on the RTL, from a
+random power-up state, and the RTL was changed to fix it.
 
 Test names refer to the runs of the testbench (``+test=NAME``), to the case
 sets of the reference model in ``tests/cases`` and to the runs recorded in
@@ -121,6 +122,21 @@ Serious findings
        the outline is fixed at RTL freeze.
      - The floorplan check in CI (utilization and outline ratio), and the
        first synthesis record in ``runs/``.
+   * - P1
+     - The ring's settings request and snapshot keep their power-up state
+       until the ring's reset acts at its third ``ring_clk`` edge. With
+       ``core_rst_n`` released at its minimum and ``ring_rst_n`` held past
+       one block's fill, the core took a request that powered up high as a
+       transfer and ran the first job on a random LAMBDA and pass cap.
+     - ``ring_rst_n`` also passes a synchronizer on ``core_clk``, and the
+       core takes no snapshot while it reads that reset asserted. After a
+       core reset ``job_ready`` stays low until the ring's reset has ended
+       and the ring has sent its settings.
+     - ``+test=powerup``: both resets at power-up with the ring's request
+       set, ``core_rst_n`` at its minimum, ``ring_rst_n`` held past one
+       block's fill, and a block and its job offered at once. ``job_ready``
+       must stay low while ``ring_rst_n`` is asserted, and the result must
+       match the model at the default settings (``runs/powerup.rst``).
 
 Minor findings
 --------------

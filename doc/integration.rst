@@ -123,7 +123,8 @@ Resets
 a two-flop synchronizer in its own domain. The registers of that domain clear
 at the third rising edge of its clock after the reset is asserted and run
 again from the third rising edge after it is released. Both clocks must run
-during either reset.
+during either reset, and at power-up ``ring_rst_n`` must be asserted before
+``core_rst_n`` is released.
 
 ============== ============== ============================================== ======================================
 Reset          Minimum length Clears                                         Leaves running
@@ -139,17 +140,19 @@ While a domain is in reset its ports accept nothing: ``fill_tready``,
 ``job_ready`` and ``result_valid`` are low in a core reset, and
 ``ring_in_ready`` and ``ring_out_valid`` in a ring reset. After a core reset
 ``job_ready`` rises only when settings have arrived from the ring, within 16
-ring cycles once both resets have ended. Fills and jobs carry no tag and are
-paired by order, so after a core reset the reference cache and motion
-estimation must both restart from the same block, with its first fill beat
-and its job. After a ring reset the defaults are sent to the core, so you
-program LAMBDA and PASS_CAP again and wait for SYNC bit 0 to read low
-(*Rusizi-BPR interface*, sections "Resets" and "Settings and status").
+ring cycles once both resets have ended. The core takes no settings while
+``ring_rst_n`` is asserted, so a core released ahead of the ring waits for
+the ring's reset to end. Fills and jobs carry no tag and are paired by order,
+so after a core reset the reference cache and motion estimation must both
+restart from the same block, with its first fill beat and its job. After a
+ring reset the defaults are sent to the core, so you program LAMBDA and
+PASS_CAP again and wait for SYNC bit 0 to read low (*Rusizi-BPR interface*,
+sections "Resets" and "Settings and status").
 
-The SDC bounds each reset from its pin to its synchronizer within one
-``core_clk`` period (842 ps) and checks no hold on it. The Liberty views carry
-the bound as a setup arc to the reset's clock, and the resets need no other
-relation to the clocks.
+The SDC bounds each reset from its pin to the synchronizers that sample it
+within one ``core_clk`` period (842 ps) and checks no hold on it. The Liberty
+views carry the bound as a setup arc to the reset's clock, and the resets
+need no other relation to the clocks.
 
 Port budgets
 ------------

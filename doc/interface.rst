@@ -542,11 +542,18 @@ The core takes new settings at the next job that it accepts. A job in
 progress keeps the settings that it started with.
 
 After a core reset the core holds no settings. It asks the slave for a
-snapshot and keeps ``job_ready`` low until one arrives. After a ring reset
-the registers return to their reset values and the dirty flag is set, so the
-defaults are sent to the core once the transfer is idle. The core therefore
-never runs a job on settings that the ring does not show, once SYNC bit 0 is
-low.
+snapshot and keeps ``job_ready`` low until one arrives. The core takes no
+snapshot while ``ring_rst_n`` is asserted, because the slave's half of the
+transfer holds its power-up state until the ring's reset has acted. The core
+samples ``ring_rst_n`` on ``core_clk``, so this applies from the third
+``core_clk`` edge after ``ring_rst_n`` is asserted. After a core reset,
+``job_ready`` therefore stays low until the ring's reset has ended and the
+slave has sent its settings.
+
+After a ring reset the registers return to their reset values and the dirty
+flag is set, so the defaults are sent to the core once the transfer is idle.
+The core therefore never runs a job on settings that the ring does not show,
+once SYNC bit 0 is low.
 
 The core sends its result count back the same way, whenever it changes or
 the slave asks for it after a ring reset. STATUS follows the result port
@@ -578,18 +585,20 @@ is released.
      - LAMBDA, PASS_CAP, STATUS and the words held in the slave, at most
        two. The core's settings stay until the defaults reach it.
 
-Both clocks must run during a reset. A reset of one domain alone leaves the
-other domain running, and the handshakes between them recover without help:
-an interrupted transfer is either completed or repeated. The ring clock
-must be at least four times slower than ``core_clk``. Its period may vary
-from cycle to cycle within that bound, and it may pause outside a reset.
+Both clocks must run during a reset, and at power-up ``ring_rst_n`` must be
+asserted before ``core_rst_n`` is released. A reset of one domain alone
+leaves the other domain running, and the handshakes between them recover
+without help: an interrupted transfer is either completed or repeated. The
+ring clock must be at least four times slower than ``core_clk``. Its period
+may vary from cycle to cycle within that bound, and it may pause outside a
+reset.
 
 While its logic is in reset, no port accepts a transfer: ``fill_tready``,
 ``job_ready``, ``result_valid`` and ``ring_in_ready`` are low, and
 ``ring_out_valid`` is low. A transfer that completes at an edge before the
 reset takes effect is lost with the rest of the state. After a core reset,
 ``job_ready`` rises only when settings have arrived from the ring, within 16
-ring cycles once both resets have ended.
+ring cycles once both resets have ended (see `Settings and status`_).
 
 Requests that meet
 ------------------

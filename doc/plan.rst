@@ -21,7 +21,7 @@ SRAMs, clock gates and synchronizers only through their wrappers.
 ================== =============================================================
 Module             Contains
 ================== =============================================================
-``rusizi_bpr``     Ports, both reset synchronizers, the units and the SRAM wrappers
+``rusizi_bpr``     Ports, the reset synchronizers, the units and the SRAM wrappers
 ``bpr_fill``       Fill port, window bank states, window and original writes
 ``bpr_interp``     Window read registers, bank and list select, both filters
 ``bpr_residual``   Target formation and residual
@@ -215,16 +215,20 @@ Each asynchronous reset passes a ``bpr_sync`` in its own domain and is then
 the synchronous active-high ``rst`` (or ``ring_rst``), because no ASAP7 scan
 flop has an asynchronous reset. The synchronized reset is an ordinary
 single-cycle net to the control registers, and datapath registers have no
-reset. The snapshot and status words cross between the domains under
-four-phase handshakes whose request and acknowledge pass through
-``bpr_sync``, and each word is held stable until it has been captured.
+reset. ``ring_rst_n`` also passes a ``bpr_sync`` on ``core_clk``
+(``u_ring_rst_core_sync``), and the core starts no settings transfer while it
+reads that reset asserted, because the ring's request and snapshot hold their
+power-up state until the ring's own reset acts. The snapshot and status
+words cross between the domains under four-phase handshakes whose request
+and acknowledge pass through ``bpr_sync``, and each word is held stable
+until it has been captured.
 
 Mode ``func`` sets ``scan_en`` to 0 by case analysis, and mode ``shift``
 sets it to 1 with both clocks at 10 ns. Scan flops are swapped in and
 stitched by location after global placement. Once the clock tree is built,
 each chain is reordered so that neighbours share a clock leaf: leaves keep
 the order in which the location stitch reaches them, and flops keep that
-order within a leaf. The two synchronizers' flops stay plain flops outside
+order within a leaf. The synchronizers' flops stay plain flops outside
 the chains. Chains 0 to 7 run on ``core_clk`` with
 about 1,270 flops each (10,200 / 8), and chain 8 holds the ring slave's flops
 on ``ring_clk``, so no chain crosses a domain. Every ``bpr_clock_gate`` takes
@@ -607,6 +611,8 @@ Run                Exercises
 ``core_reset``     Core reset alone in mid-traffic, then a job at once
 ``ring_reset``     Ring reset alone, then a word in the first ring cycle
 ``both_reset``     Both resets together, from a random state
+``powerup``        Both resets at power-up with the ring's request set, the
+                   ring reset held past a block's fill
 ``transfer_reset`` Each reset in each cycle of a transfer between the clocks
 ``ring_writes``    Back-to-back writes and writes during a transfer
 ``phase``          Transfers at both alignments of ``pixel_phase``

@@ -93,11 +93,11 @@ clock tree trials in `runs/clock_tree.rst`. Release 1.0 is commit f0d0af7
 60ef7ab in 95 minutes on eight threads, and `make -j3 release THREADS=6` of
 f0d0af7 in the same checkout then signed off both revisions in 80 minutes.
 
-RTL freeze is declared at commit 4e92443, the last change to `rtl/`. After
-the freeze an RTL change needs a reason from a report, a review or a failing
-test, keeps every register, is proved equivalent to the revision before it,
-and leaves the testbench's cycle trace unchanged (`make trace-check` in CI).
-Every loop restructuring and RTL change up to the freeze is recorded in
+RTL freeze is declared at commit 4e92443. After the freeze an RTL change
+needs a reason from a report, a review or a failing test, keeps every
+register, is proved equivalent to the revision before it, and leaves the
+testbench's cycle trace unchanged (`make trace-check` in CI). Every loop
+restructuring and RTL change up to the freeze is recorded in
 `runs/restructuring.rst`, but not every one keeps the specification's rule
 that each change keeps every register, is proved equivalent to the revision
 before it and leaves the testbench's cycle trace unchanged. The control
@@ -111,8 +111,15 @@ and the traces, but its proof across the clock gates (`make gate-equiv`)
 fails with a counterexample in `bpr_residual`: the prediction row no longer
 loads while no prediction arrives, and at S = 16 the target row no longer
 loads outside formation. Whether that difference can reach a port was not
-proved. The ECO revision's change stands as a patch in `eco/`. The outline, a die of 204.39 x 265.68 um, is fixed from the freeze
-on and is a goal of the locked limits.
+proved. Commit 20bedb4 changes the RTL after the freeze for a power-up
+fault: `ring_rst_n` also passes a synchronizer on `core_clk`
+(`u_ring_rst_core_sync`), and the core takes no settings from the ring while
+it reads that reset asserted (*Rusizi-BPR interface*, section "Settings and
+status"). It keeps every register and adds the synchronizer's two flops, but
+it changes the function, so no equivalence proof applies. Release 1.2
+predates it. The ECO revision's change stands as a patch in `eco/`. The
+outline, a die of 204.39 x 265.68 um, is fixed from the freeze on and is a
+goal of the locked limits.
 
 The block is flat, so flat timing across a hierarchy has nothing to judge.
 Two mutants survive that no check at the ports can catch, a reset value in
