@@ -611,12 +611,11 @@ Run                Exercises
 ``core_reset``     Core reset alone in mid-traffic, then a job at once
 ``ring_reset``     Ring reset alone, then a word in the first ring cycle
 ``both_reset``     Both resets together, from a random state
-``powerup``        Both resets at power-up with the ring's request set, the
-                   ring reset held past a block's fill
+``powerup``        Both resets at power-up from all ones, so the ring's request
+                   is set, and the ring reset held past a block's fill
 ``transfer_reset`` Each reset in each cycle of a transfer between the clocks
 ``ring_writes``    Back-to-back writes and writes during a transfer
 ``phase``          Transfers at both alignments of ``pixel_phase``
-``powerup``        Power-up from all ones, ring reset held past the fill
 ================== ==========================================================
 
 The project's own scripts cover the targets that the sign-off command does

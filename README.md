@@ -115,9 +115,12 @@ proved. Commit 20bedb4 changes the RTL after the freeze for a power-up
 fault: `ring_rst_n` also passes a synchronizer on `core_clk`
 (`u_ring_rst_core_sync`), and the core takes no settings from the ring while
 it reads that reset asserted (*Rusizi-BPR interface*, section "Settings and
-status"). It keeps every register and adds the synchronizer's two flops, but
-it changes the function, so no equivalence proof applies. Release 1.2
-predates it. The ECO revision's change stands as a patch in `eco/`. The
+status"). It keeps every register and adds the synchronizer's two flops. It
+changes the function only while the ring reset is asserted: `make ring-equiv`
+proves `bpr_ring` equal to its revision before the change with the reset
+released, and the ten earlier testbench runs keep their cycle traces. The
+testbench run `powerup` fails before the change and passes after it
+(`runs/powerup.rst`). The ECO revision's change stands as a patch in `eco/`. The
 outline, a die of 204.39 x 265.68 um, is fixed from the freeze on and is a
 goal of the locked limits.
 
