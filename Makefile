@@ -364,7 +364,7 @@ metal-synth: $(METAL_BUILD)/synth/1_synth.v
 
 METAL_INPUTS := $(METAL_BUILD)/synth/1_synth.v $(ECO_BUILD)/final/final.odb $(ECO_BUILD)/final/final.v \
   $(BUILD)/place/spare_cells.txt $(COMMON_TCL) flow/eco_cone.tcl flow/metal_remap.tcl flow/metal_map.tcl \
-  flow/metal_hold.tcl flow/eco_route.tcl flow/eco_finish.tcl flow/spare_cells.tcl
+  flow/metal_hold.tcl flow/wire_type.tcl flow/eco_route.tcl flow/eco_finish.tcl flow/spare_cells.tcl
 
 $(METAL_BUILD)/metal/inputs.key: $(METAL_BUILD)/synth/1_synth.v $(ECO_BUILD)/final/final.odb FORCE
 	$(call stage_key,$(METAL_INPUTS),$(METAL_CONE_ENV))

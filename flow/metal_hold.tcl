@@ -7,6 +7,7 @@
 set build $::env(BUILD)
 set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
 set dir $build/metal
+source flow/wire_type.tcl
 
 # Hold keeps 8 ps at the fast corner: 6 ps for the chip's flat timing and 2 ps for the
 # difference between this extraction and the sign-off's
@@ -180,7 +181,15 @@ proc repair_step {database step_dir} {
     puts $file $name
   }
   close $file
+  puts "metal_hold: [set_wires_type $block FIXED] routed nets fixed"
   write_db $step_dir/placed.odb
+}
+
+# Give the routed nets their usual type again for the final database
+proc unfix_step {database step_dir} {
+  read_db $database
+  puts "metal_hold: [set_wires_type [ord::get_db_block] ROUTED] routed nets no longer fixed"
+  write_db $step_dir/routed.odb
 }
 
 # Run one step in a session of its own
@@ -238,7 +247,7 @@ puts "metal_hold: hold met at every new endpoint after [expr {$round - 1}] repai
 # Write the final database, its netlist, DEF and parasitics
 set final $build/final
 file mkdir $final
-file copy -force $database $final/routed.odb
+run_step unfix $database $final $build/logs/metal_unfix.log
 if {[catch {exec env BUILD=$build ROUTE_DIR=$final FINAL_DIR=$final $openroad -no_init -exit flow/eco_finish.tcl > $build/logs/metal_final.log 2>@1}]} {
   error "metal_hold: the final database failed, see $build/logs/metal_final.log"
 }

@@ -6,6 +6,7 @@
 source flow/setup.tcl
 source flow/spare_cells.tcl
 source flow/liberty_functions.tcl
+source flow/wire_type.tcl
 set base $::env(BASE)
 set dir $build/metal
 read_db $base/final/final.odb
@@ -698,4 +699,7 @@ foreach name [lsort [dict keys $touched]] {
 }
 close $file
 puts "metal_map: [dict size $touched] nets to route again, listed in $dir/touched.txt"
+
+# Fix every other routed net, so that the detailed router cannot move it beside a new wire
+puts "metal_map: [set_wires_type $block FIXED] routed nets fixed until the final database"
 write_db $dir/placed.odb
