@@ -13,14 +13,55 @@ set ::tree_record [expr {[info exists ::env(TREE_RECORD)] ? $::env(TREE_RECORD) 
 set ::spare_record [expr {[info exists ::env(SPARE_RECORD)] ? $::env(SPARE_RECORD) : "$build/place/spare_cells.txt"}]
 set ::hold_only [expr {[info exists ::env(REPAIRS)] && $::env(REPAIRS) eq "hold"}]
 
-# Read the constraints once the extraction is loaded: the port budgets count from the
-# register whose clock arrival lies nearest the mean, and without wires the SDC picks
-# another register than the sign-off does (5.5 ps later at SS on one routed block)
+# Read the constraints once the extraction is loaded, since the port budgets take the
+# registers' mean clock arrival as it stands
 proc read_constraints {} {
   global design
   set ::clock_tree_built 1
   read_sdc constraints/${design}_func.sdc
   keep_compare_margin
+  count_inputs_from_mean
+}
+
+# Count each input's delays from the register whose clock arrival lies nearest the mean
+# The SDC gives them as numbers from one corner's mean, the fast one for -min, which this
+# two-corner session applies at the slow corner too. The inputs then read about 190 ps short
+# of hold at the slow corner, and the hold repair passed over them while they missed hold
+# by 31 ps at every corner in sign-off. Counted from a register, the fast corner reads as
+# the SDC gives it and the slow corner within about 15 ps of sign-off, on the safe side.
+proc count_inputs_from_mean {} {
+  set reference [at_mean_arrival core_clk]
+  set pin [lindex $reference end]
+  set vertex [lindex [$pin vertices] 0]
+  set early [sta::time_sta_ui [dict get [::clock_arrival::edges $vertex rise min] [list core_clk fast rise]]]
+  set late [sta::time_sta_ui [dict get [::clock_arrival::edges $vertex rise max] [list core_clk slow rise]]]
+
+  # Read back the delays that the SDC set
+  set sdc [file join $::build inputs_[pid].sdc]
+  write_sdc -no_timestamp $sdc
+  set channel [open $sdc]
+  set delays [dict create]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^set_input_delay (\S+) -clock \[get_clocks \{core_clk\}\] -(min|max) -add_delay \[get_ports \{(.+)\}\]$} $line -> delay side port]} {
+      dict set delays $port $side $delay
+    }
+  }
+  close $channel
+  file delete $sdc
+  if {![dict size $delays]} {
+    error "finish: no core_clk input delay read back from the SDC"
+  }
+
+  # Set both again against the register, each from the corner that its number came from
+  dict for {port sides} $delays {
+    if {[dict size $sides] != 2} {
+      error "finish: $port has no minimum or no maximum input delay"
+    }
+    set object [get_ports $port]
+    set_input_delay -max [expr {[dict get $sides max] - $late}] {*}$reference $object
+    set_input_delay -min [expr {[dict get $sides min] - $early}] {*}$reference $object -add_delay
+  }
+  puts "finish: [dict size $delays] inputs counted from [sta::get_full_name $pin], [format %.1f $early] ps early at the fast corner, [format %.1f $late] ps late at the slow corner"
 }
 
 # Time a routed database on extracted parasitics and count its misses
