@@ -64,9 +64,68 @@ proc count_inputs_from_mean {} {
   puts "finish: [dict size $delays] inputs counted from [sta::get_full_name $pin], [format %.1f $early] ps early at the fast corner, [format %.1f $late] ps late at the slow corner"
 }
 
+# Find the clock tree buffers whose loads see more slew than the limit, with that slew
+proc slow_clock_drivers {limit} {
+  set block [ord::get_db_block]
+  set drivers [dict create]
+  foreach {name master} [clock_tree_cells] {
+    if {![string match BUF* $master]} {
+      continue
+    }
+    set net [[[$block findInst $name] findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq ""} {
+          error "finish: no timing pin for [[$iterm getInst] getName]"
+        }
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$worst > $limit} {
+      dict set drivers $name $worst
+    }
+  }
+  return $drivers
+}
+
+# Upsize each clock tree buffer whose loads see more than 57 ps of slew, one drive
+# strength at a time until they see less, and record the tree again. The tree is held in
+# every repair, and on one build the routed wires of one clone gate's tree left two buffer
+# inputs at 66.4 ps at the slow corner, over the plan's 60 ps. On that wire BUFx16f gave
+# 62.0 ps and BUFx24 59.3 ps.
+proc upsize_clock_drivers {dir} {
+  set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  set limit 57.0
+  set block [ord::get_db_block]
+  set drivers [slow_clock_drivers $limit]
+  dict for {name slew} $drivers {
+    set inst [$block findInst $name]
+    set first [[$inst getMaster] getName]
+    regexp {^(BUFx\w+)_ASAP7_75t_(\w+)$} $first -> size vt
+    set index [lsearch -exact $sizes $size]
+    while {$index >= 0 && $index < [llength $sizes] - 1 && [dict exists [slow_clock_drivers $limit] $name]} {
+      incr index
+      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $index]_ASAP7_75t_$vt]
+    }
+    set left [slow_clock_drivers 0.0]
+    puts [format "finish: clock buffer %s upsized from %s to %s, its loads from %.1f to %.1f ps" \
+      $name $first [[$inst getMaster] getName] $slew [dict get $left $name]]
+  }
+  if {[dict size $drivers]} {
+    set ::tree_record $dir/clock_cells.txt
+    write_clock_tree_cells $::tree_record
+  }
+}
+
 # Time a routed database on extracted parasitics and count its misses
 proc time_step {database dir} {
   global build design platform dont_use_cells
+  source flow/clock_cells.tcl
   read_db $database
   set_dont_use $dont_use_cells
   source $platform/setRC.tcl
@@ -86,9 +145,10 @@ proc time_step {database dir} {
   set hold [llength [find_timing_paths -path_delay min -slack_max 7.99 -group_path_count 1]]
   set slew [sta::max_slew_violation_count]
   set capacitance [sta::max_capacitance_violation_count]
-  puts "finish: setup misses $setup, hold below 8 ps $hold, slew misses $slew, capacitance misses $capacitance"
+  set clock [dict size [slow_clock_drivers 57.0]]
+  puts "finish: setup misses $setup, hold below 8 ps $hold, slew misses $slew, capacitance misses $capacitance, clock buffers with loads over 57 ps $clock"
   set file [open $dir/misses w]
-  puts $file [expr {$::hold_only ? $hold : $setup + $hold + $slew + $capacitance}]
+  puts $file [expr {$::hold_only ? $hold : $setup + $hold + $slew + $capacitance + $clock}]
   close $file
 }
 
@@ -129,6 +189,9 @@ proc repair_step {database dir} {
     }
   }
 
+  if {!$::hold_only} {
+    upsize_clock_drivers $dir
+  }
   hold_clock_tree 1
   if {!$::hold_only} {
     repair_design -slew_margin 20 -cap_margin 20
@@ -237,6 +300,9 @@ for {set round 1} {$round <= 2 && [misses $timed] > 0} {incr round} {
     error "finish: the incremental route of round $round failed, see $build/logs/finish_route_$round.log"
   }
   set database $dir/routed.odb
+  if {[file exists $dir/clock_cells.txt]} {
+    set ::tree_record $dir/clock_cells.txt
+  }
   run_step time $database $dir $build/logs/finish_time_$round.log
   set timed $dir
 }
