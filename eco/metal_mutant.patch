@@ -11,10 +11,10 @@ which is one pass late when a pass's last candidate makes the last move.
  
    // SATD
    input  logic                        satd_valid,
-@@ -227,7 +228,7 @@
+@@ -237,7 +238,7 @@
      if (job_load) begin
        last_move <= 3'd0;
-     end else if (move) begin
+     end else if (move_q) begin
 -      last_move <= {pass_count_q == 2'd0, pass_count_q};
 +      last_move <= 3'(seq_pass) + 3'd1;
      end

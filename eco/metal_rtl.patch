@@ -10,17 +10,18 @@
  );
  
    localparam int DIFF_WIDTH = VECTOR_WIDTH + 1;
-@@ -78,6 +79,9 @@
+@@ -78,6 +79,10 @@
    logic [COST_WIDTH-1:0] cost_q;
    logic take;
    logic [BITS_WIDTH-2:0] best_bits;
 +  logic centre;
 +  logic move;
++  logic move_q;
 +  logic [1:0] pass_count_q;
    logic job_clk;
    logic cand_clk;
    logic winner_clk;
-@@ -193,6 +197,40 @@
+@@ -193,6 +198,49 @@
      end
    end
  
@@ -42,18 +43,27 @@
 +  // Record the pass of the last move
 +  // The move gate is an instance of its own, because synthesis would
 +  // otherwise fold it into the compare and remake the compare cells. The
-+  // compare path into the winner gate keeps its depth. Pass 4 wraps the
-+  // count to zero, which sets bit 2.
++  // compare path into the winner gate keeps its depth.
 +  bpr_move_tap u_move_tap (
 +    .take   (take),
 +    .centre (centre),
 +    .move   (move)
 +  );
 +
++  // Register the move at the compare and record it one cycle later
++  // Spread over the spare islands, the move's fanout missed setup by 5.7 ps
++  // at SS within the compare's cycle. The count cannot step in that cycle,
++  // since a move is never a centre's compare, and the result register
++  // loads no earlier than the cycle after step_done. Pass 4 wraps the count
++  // to zero, which sets bit 2.
++  always_ff @(posedge clk) begin
++    move_q <= move;
++  end
++
 +  always_ff @(posedge clk) begin
 +    if (job_load) begin
 +      last_move <= 3'd0;
-+    end else if (move) begin
++    end else if (move_q) begin
 +      last_move <= {pass_count_q == 2'd0, pass_count_q};
 +    end
 +  end
@@ -61,7 +71,7 @@
    // Check that one candidate is pending at a time
    always_ff @(posedge clk) begin
      if (!rst) begin
-@@ -200,4 +238,24 @@
+@@ -200,4 +248,24 @@
      end
    end
  
