@@ -9,8 +9,10 @@ one set of ports. What each port does is specified in *Rusizi-BPR interface*,
 and the floorplan and clocking in *Rusizi-BPR implementation plan*.
 
 Each figure below names its commit and the run record in ``runs/`` that holds
-it. The timing, clock, power and drop figures come from release 1.2 (commit
-3635494), whose two revisions pass sign-off and every own check. The outline, the pins and the scan chains come from
+it. The clock latency table comes from the release 1.3 base build
+(be6cde1), which passes sign-off. The other timing, clock, power and drop
+figures and the views come from release 1.2 (commit 3635494), whose two
+revisions pass sign-off and every own check. The outline, the pins and the scan chains come from
 the final database of 9a78d15; the floorplan, pins and chains have not
 changed since. Figures that rest on the SRAMs' typical-only
 view are marked as estimates.
@@ -94,33 +96,35 @@ balance against the pin alone, the block's registers clock later than their
 neighbours by the whole insertion, which each output path loses from its
 budget and each input path adds to its hold risk.
 
-============================================ ========================= ========================= =================================
-Figure                                       SS                        FF                        Source
-============================================ ========================= ========================= =================================
-Register insertion, min / mean / max (late)  384.1 / 409.9 / 463.0 ps  217.9 / 238.7 / 270.1 ps  3635494, ``runs/release_1_2.rst`` 
-Register skew                                78.9 ps                   52.2 ps                   3635494, ``runs/release_1_2.rst`` 
-Mean in the sign-off's port skew check       380.4 ps                  231.0 ps                  3635494, ``runs/release_1_2.rst`` 
-SRAM branch lead (estimate)                  82.6 ps                   43.5 ps                   3635494, ``runs/release_1_2.rst`` 
-Register insertion after the clock tree      401.0 to 475.0 ps         not recorded              aab738e, ``runs/cts_second.rst``
-============================================ ========================= ========================= =================================
+The table gives that mean for each clock and corner, as sign-off measured it
+on the release 1.3 base build (be6cde1, ``runs/release_1_3_builds.rst``).
+It is the one figure that you balance against: each port budget counts from
+it, and sign-off times every port against it.
 
-The first two rows are late arrivals from ``make check-clocks``, and the port
-budgets take each register's arrival midway between early and late. The SRAM
+============ ========== ========== ==========
+Clock        SS         TT         FF
+============ ========== ========== ==========
+``core_clk`` 422.7 ps   317.7 ps   258.6 ps
+``ring_clk`` 99.5 ps    74.0 ps    59.8 ps
+============ ========== ========== ==========
+
+Each register's arrival is taken midway between its early and late arrival.
+The port registers lie within 36.5 ps of the ``core_clk`` mean at every
+corner, inside the 42.1 ps (5% of the period) that sign-off allows. The
+Liberty views carry min and max clock tree paths on both clock pins, which
+span the tree from its earliest pin (the SRAM branch and the clock gates) to
+its latest, so balance against the mean rather than either bound. The SRAM
 clock pins sit on a separate branch, tapped from the trunk ahead of the
 register leaves so that SRAM input hold is met at the fast corner
 (*Rusizi-BPR implementation plan*, section "Clock tree"). That lead is
-internal, and you do not balance against it. The Liberty views carry min and
-max clock tree paths on both clock pins, which span the tree from its earliest
-pin (the SRAM branch and the clock gates) to its latest, so balance against
-the mean rather than either bound. The least ``ring_clk`` insertion at a
-register was 97.0 ps at SS on the first routed block (55c0645,
-``runs/own_checks.rst``), which its 5 ns budgets absorb.
+internal, and you do not balance against it.
 
 Resets
 ------
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each passes
-a two-flop synchronizer in its own domain. The registers of that domain clear
+a two-flop synchronizer in its own domain, and ``ring_rst_n`` also passes one
+on ``core_clk``, which holds off the settings transfer. The registers of that domain clear
 at the third rising edge of its clock after the reset is asserted and run
 again from the third rising edge after it is released. Both clocks must run
 during either reset, and at power-up ``ring_rst_n`` must be asserted before
@@ -263,7 +267,7 @@ Scan
 
 Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``, and no chain crosses a
 clock domain. Raising ``scan_en`` selects the scan input of each flop and the
-test enable of each clock gate, so all flops shift but the 16 synchronizer
+test enable of each clock gate, so all flops shift but the 18 synchronizer
 flops, which belong to no chain. Shift runs at 100 MHz (mode ``shift``, both
 clocks at 10 ns). The ASAP7 scan flop (``SDFH``) has only an inverted output,
 so each flop inverts the data that it shifts.

@@ -183,6 +183,7 @@ and the views took the rest (`runs/release_1_2.rst`).
 | `make eco-bench` | The ECO testbench on every bench run and the tie cases |
 | `make eco-unit` | The cost unit testbench with the ECO's tie rule on the ECO cost unit (`ECO_UNIT_RTL=base` runs it on the base, where it fails) |
 | `make gate-equiv` | The clock gate proof of commit e2f3ccf against its parent (`runs/restructuring.rst`), which fails with a counterexample in `bpr_residual` |
+| `make ring-equiv` | Proves `bpr_ring` equal to its revision before the ring reset hold-off (ecabc15) with the reset released, and fails unless the same proof fails with it held |
 | `make trace-check` | The testbench's cycle trace of every run against the digests in `tests/cases`; `make trace-digests` writes them |
 | `make turnaround` | The step turnaround on the RTL, failing above 18 cycles (`RTL_DIR` and `RESULTS=results_eco` run it on the ECO's patched copy) |
 | `make scan-sim` | A scan shift through all nine chains on the netlist of `ODB` (by default the placed database) |
