@@ -2,19 +2,19 @@ name,figure,value
 rusizi_bpr,bench_block_cycles,4786
 rusizi_bpr,bench_samples_per_cycle,8
 rusizi_bpr,block_cycles_share,0.9572
-rusizi_bpr,cell_area_um2,11100.3
+rusizi_bpr,cell_area_um2,11397.2
 rusizi_bpr,core_area_um2,52290.3
 rusizi_bpr,die_area_um2,54302.3
-rusizi_bpr,excepted_endpoints,168
+rusizi_bpr,excepted_endpoints,172
 rusizi_bpr,exceptions,14
-rusizi_bpr,hold_slack_ns,0.008185
+rusizi_bpr,hold_slack_ns,0.008332
 rusizi_bpr,max_delays_ns,10.842
 rusizi_bpr,period_ns,0.842
-rusizi_bpr,power_mw,120.42
-rusizi_bpr,setup_slack_ns,0.014216
-rusizi_bpr,synth_cells,77258
-rusizi_bpr,timed_endpoints,46590
-rusizi_bpr,wire_length_um,699736
+rusizi_bpr,power_mw,122.609
+rusizi_bpr,setup_slack_ns,0.015768
+rusizi_bpr,synth_cells,76537
+rusizi_bpr,timed_endpoints,46970
+rusizi_bpr,wire_length_um,707322
 rusizi_bpr_eco,bench_block_cycles,4786
 rusizi_bpr_eco,bench_samples_per_cycle,8
 rusizi_bpr_eco,block_cycles_share,0.9572

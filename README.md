@@ -17,32 +17,36 @@ ring on its own 100 MHz clock.
 Each figure names the commit and the run record in `runs/` that holds the
 report lines. The SRAM paths and the power rest on the SRAMs' typical-only
 view (derated by 10% in timing), so those figures are estimates. Sign-off
-figures are from `signoff run` on extracted parasitics. Both revisions'
-figures come from release 1.2, one `make -j2 release THREADS=8` of commit
-3635494 in a fresh clone with an empty build folder (`runs/release_1_2.rst`).
-The second column quotes the hand-off sheet, or names the plan where a
-margin is the plan's.
+figures are from `signoff run` on extracted parasitics. The base's figures
+come from the release 1.3 build, one `make -j2 release THREADS=8` in a fresh
+clone with an empty build folder, whose stages were keyed as at commit
+be6cde1 (`runs/release_1_3_builds.rst`). The ECO and metal-only columns give
+what that build had signed off when this was written; release 1.2's figures
+of the ECO revision stay in `runs/release_1_2.rst`. The second column quotes
+the hand-off sheet, or names the plan where a margin is the plan's.
 
-| Target | Hand-off sheet or plan | Base `rusizi_bpr` | ECO `rusizi_bpr_eco` | Commit, run |
-|---|---|---|---|---|
-| Samples per cycle | planned 16, accepted 8 to 16 | 8 | 8 | e586388, `runs/sizing.rst` |
-| Cells at synthesis | about 50,000 planned, corrected to about 77,000 after trial synthesis; at most 100,000 | 77,258 | 76,412 | 3635494, `runs/release_1_2.rst` |
-| Cycles per block, pass cap 4 | about 5,000 at S = 8 | 4,786 | 4,786 | 3635494, sign-off bench |
-| Step turnaround | within 18 cycles | 16 (1 at a pass boundary) | 16 (1 at a pass boundary) | 3635494, `make turnaround` |
-| Core clock, SS, `func` (estimate) | 1.188 GHz (842 ps) | setup +14.2 ps at registers, +26.2 ps at outputs, TNS 0 | +14.2 ps, +26.1 ps, TNS 0 | 3635494, `runs/release_1_2.rst` |
-| Hold, SS, TT and FF, both modes (estimate) | met at SS and FF; the plan keeps 6 ps at FF | +21.8, +16.4, +8.2 ps | +21.7, +16.4, +8.2 ps | as above |
-| Clock-path slew, every tree pin | at most 60 ps at every corner and mode (the plan's limit) | 49.8 ps SS, 36.9 ps FF | 49.8 ps SS, 36.9 ps FF | as above, `make check-clocks` |
-| Port skew | within 42.1 ps of the port registers' mean | 11.4 ps SS, 15.2 ps FF | 11.3 ps SS, 15.2 ps FF | as above |
-| Register skew (check-clocks) | none set; the plan aims at 70 ps at SS | 78.9 ps SS, 52.2 ps FF | 78.8 ps SS, 52.2 ps FF | as above, `runs/clock_tree.rst` |
-| SRAM branch lead | about 120 ps at SS and 60 ps at FF in the plan's first estimate, measured again in its clock section | 82.6 ps SS, 43.5 ps FF | 82.7 ps SS, 43.5 ps FF | as above |
-| Static IR drop (estimate) | within 2% per rail, counting 3 mW per SRAM | VDD 1.05%, VSS 0.78% | VDD 1.05%, VSS 0.78% | as above; `runs/ir_grid.rst` |
-| Power at the workload (estimate) | none set | 120.42 mW | 120.43 mW | as above |
-| DRC, LVS, routing | clean | no marker | no marker | as above |
-| Compare and select slack, SS | in one cycle; the plan keeps 126 ps (15%) | 179.8 ps | 184.2 ps | as above, `make eco-ready` |
-| ECO size | at most 400 instances added or moved | - | 113 added, 0 moved, 43 removed | as above |
-| SLVT share | at most 32% of cells | 18.9% of 83,727 cells | 18.9% of 83,797 cells | as above, `make check-cells` |
-| Utilization | 56% starting utilization | 55.9% at the floorplan, 57.2% routed | 57.2% | 1dc5443; 3635494 |
-| Outline | rectangular, 1.3:1, fixed at RTL freeze | die 204.39 x 265.68 um (ratio 1.300) | the same | 3635494, sign-off goal `die_area_um2` |
+| Target | Hand-off sheet or plan | Base `rusizi_bpr` | ECO `rusizi_bpr_eco` | Metal-only `rusizi_bpr_metal` | Commit, run |
+|---|---|---|---|---|---|
+| Samples per cycle | planned 16, accepted 8 to 16 | 8 | 8 | 8 | e586388, `runs/sizing.rst` |
+| Cells at synthesis | about 50,000 planned, corrected to about 77,000 after trial synthesis; at most 100,000 | 76,537 | ECO_CELLS | METAL_CELLS | be6cde1, `runs/release_1_3_builds.rst` |
+| Cycles per block, pass cap 4 | about 5,000 at S = 8 | 4,786 | 4,786 | 4,786 | be6cde1, sign-off bench |
+| Step turnaround | within 18 cycles | 16 (1 at a pass boundary) | ECO_TURN | METAL_TURN | be6cde1, `make turnaround` |
+| Core clock, SS, `func` (estimate) | 1.188 GHz (842 ps) | setup +15.8 ps at registers, +20.5 ps at outputs (`scan_out[7]`; functional outputs +140.5 ps at `fill_tready`), TNS 0 | ECO_SETUP | METAL_SETUP | be6cde1, `runs/release_1_3_builds.rst` |
+| Output setup against the registers' mean, TT and FF | met at every corner | +117.2 and +171.4 ps (`scan_out[7]`) | ECO_OUT | METAL_OUT | as above |
+| Hold, SS, TT and FF, both modes (estimate) | met at SS and FF; the plan keeps 6 ps at FF | +26.5, +20.9, +8.3 ps | ECO_HOLD | METAL_HOLD | as above |
+| Clock-path slew, every tree pin | at most 60 ps at every corner and mode (the plan's limit) | 49.7 ps SS, 37.4 ps FF | ECO_SLEW | METAL_SLEW | as above, `make check-clocks` |
+| Port skew | within 42.1 ps of the port registers' mean | 36.5 ps SS, 23.7 ps FF | ECO_PORT | METAL_PORT | as above |
+| Register skew (check-clocks) | none set; the plan aims at 70 ps at SS | 133.2 ps SS, 90.7 ps FF, over the aim | ECO_SKEW | METAL_SKEW | as above |
+| SRAM branch lead | at least 50 ps at FF and at most 200 ps at SS (the plan's clock section) | 130.1 ps SS, 72.9 ps FF | ECO_LEAD | METAL_LEAD | as above |
+| Static IR drop (estimate) | within 2% per rail, counting 3 mW per SRAM | VDD 1.05%, VSS 0.69% | ECO_IR | METAL_IR | as above; `runs/ir_grid.rst` |
+| Power at the workload (estimate) | none set | 122.61 mW | ECO_POWER | METAL_POWER | as above |
+| DRC, LVS, routing | clean | no marker | ECO_DRC | METAL_DRC | as above |
+| Compare and select slack, SS | in one cycle; the plan keeps 126 ps (15%) | 156.8 ps | ECO_COMPARE | METAL_COMPARE | as above, `make eco-ready` |
+| ECO size | at most 400 instances added or moved | - | ECO_SIZE | no cell added, removed, moved or resized; METAL_SPARES | as above |
+| Spare cells | the plan's section "Spare cells and the metal-only revision" | 1,136 in 71 islands, 147.0 um2 | the same | METAL_LEFT | as above, `make check-cells` |
+| SLVT share | at most 32% of cells | 17.2% (14,797 cells) | ECO_SLVT | the same as ECO | as above, `make check-cells` |
+| Utilization | 56% starting utilization | 57.8% routed | ECO_UTIL | the same as ECO | as above |
+| Outline | rectangular, 1.3:1, fixed at RTL freeze | die 204.39 x 265.68 um (ratio 1.300) | the same | the same | be6cde1, sign-off goal `die_area_um2` |
 
 The run table `runs/runs.csv` lists every run that decided something, with
 its stage, slack, hold, overflow, DRC markers and area, and
@@ -51,40 +55,36 @@ revision.
 
 ## Status
 
-Release 1.2 is commit 3635494. One `make -j2 release THREADS=8` in a fresh
-clone with an empty build folder and an empty home folder built both
-revisions to GDS, gave SIGNOFF PASS for `rusizi_bpr` (28 checks) and
-`rusizi_bpr_eco` (29), recorded in `runs/signoff.csv`, passed `signoff run
---release` on both (29 and 30), passed every own check on both final
-databases (clock tree, cells, scan shift, reset simulation, step turnaround,
-ECO readiness) and built and checked the views of both. It took 145.3
-minutes, of which the base's flow to GDS took 66.7 and the ECO revision's
-17.7 (`runs/release_1_2.rst`). `signoff/pending` is empty.
+Release 1.3 is being built from commit be6cde1, and it is not complete. The
+block was laid out again from synthesis, because the base RTL now takes no
+settings from the ring while its reset is asserted (20bedb4). One `make -j2
+release THREADS=8` in a fresh clone with an empty build folder and an empty
+home folder built the base to GDS. It gave SIGNOFF PASS for `rusizi_bpr`
+(27 checks, recorded in `runs/signoff.csv`) and passed every own check of the
+base: check-clocks, check-cells, scan shift through all nine chains, the
+four-state reset simulation, the step turnaround and ECO readiness.
+RELEASE_PROGRESS The records of this build and of the first one, which failed
+hold at 53 inputs and clock slew at two pins and led to the two post-route
+fixes (5643a9a, 485e9d2), are in `runs/release_1_3_builds.rst`.
 
-Against release 1.1 it keeps the plan's 6 ps of hold at FF in both
-revisions (8.2 ps, at an SRAM input), with the flow's hold timing of the
-winner register corrected and the ECO stage ending with a hold repair
-(bab9660). The clock routes on M6 and M7 (c52d3ee): the worst clock-path
-slew fell from 54.2 to 49.8 ps at SS and register skew from 91.9 to 78.9 ps,
-still over the 70 ps that the plan aims at (`runs/clock_tree.rst`). The SRAM
-branch now leads the registers' mean by 82.6 ps at SS and 43.5 ps at FF,
-under the plan's first estimate of about 120 and 60 ps; the plan's clock
-section derives the lead again from this tree. The post-route stage reads
-the SDC after the extraction (3635494), because read before it the port
-budgets counted from another register than the sign-off's, and an earlier
-release run failed sign-off by 0.009 ps at `scan_out[7]`
-(`runs/release_attempts.rst`).
+Every output meets its budget counted from the registers' mean clock
+arrival, at every corner and in both modes: +20.5 ps at SS, +117.2 ps at TT
+and +171.4 ps at FF, all at `scan_out[7]`, and the functional outputs at
++140.5 ps at SS (`fill_tready`). Register skew is 133.2 ps at SS, over the
+70 ps that the plan aims at, and its cause was not traced.
 
-Work towards release 1.3 has landed after it, and no release has been built
-from it yet. The base now carries 71 spare islands (1,136 cells, 147.0 um2),
-the four large clock gates are cloned next to their registers, the tree is
-estimated on M6 and M7, the SRAM lead is held between a floor at FF and a
-ceiling at SS, the scan chains end near their pins, and the port budgets count
-from the registers' mean arrival as a number. A third revision,
-`rusizi_bpr_metal`, adds `LAST_MOVE` to the result by rewiring spares. The
-development runs of this work, with what failed in them, are in
-`runs/spares_first.rst`. The figures in the table above stay those of
-release 1.2.
+Release 1.2 is commit 3635494 (`runs/release_1_2.rst`). One `make -j2
+release THREADS=8` built both of its revisions to GDS, gave SIGNOFF PASS for
+`rusizi_bpr` (28 checks) and `rusizi_bpr_eco` (29) and passed every own check
+on both, in 145.3 minutes. Its output budgets were counted from one reference
+register's late arrival (408.8 ps at SS, against a mean of 380.4 ps), so its
+outputs were timed against a capture edge 28 ps late. With the committed
+constraints, which count from the mean, its base's worst output reads
+-2.1 ps at SS at `scan_out[7]` (`runs/spares_first.rst`), so release 1.2 does
+not meet its output budgets as the integration notes give them. Its
+functional outputs were not timed that way before its database was lost.
+Release 1.2 kept the plan's 6 ps of hold at FF in both revisions (8.2 ps),
+with register skew at 78.9 ps at SS.
 
 Release 1.1 is commit 4b9e5d8 (`runs/release_1_1.rst`), and six release
 runs between the two are recorded in `runs/release_attempts.rst`, with the
@@ -173,8 +173,8 @@ and the views took the rest (`runs/release_1_2.rst`).
 | `make eco` | The ECO revision: patched sources, synthesis, its cones rebuilt in the base's final database, incremental route, GDS |
 | `make views` | Hand-off views of the three revisions in `build/*/views`: GDS, LEF abstract, netlist, SPEF for SS, TT and FF, and a Liberty view and a plain SDC for each mode and corner (one session each), then timed in OpenSTA alone against each revision's sign-off report, failing where a worst slack differs by more than 1 ps or a port's setup or hold by more than 0.01 ps, or where a timing model at a port differs from the netlist timed as the model was written |
 | `make views-selftest` | Each comparison of the views check on a bad input, which it must reject |
-| `make signoff` | The whole sign-off, recorded in `runs/signoff.csv`, and the own checks of both revisions (`base-signoff`, `eco-signoff`), the reset simulation and step turnaround on each revision's RTL included |
-| `make release` | `make signoff`, then `signoff run --release` on both revisions (`base-release`, `eco-release`) and `make views` |
+| `make signoff` | The whole sign-off, recorded in `runs/signoff.csv`, and the own checks of the three revisions (`base-signoff`, `eco-signoff`, `metal-signoff`), the reset simulation and step turnaround on each revision's RTL included |
+| `make release` | `make signoff`, then `signoff run --release` on the three revisions (`base-release`, `eco-release`, `metal-release`), `make views` and `make views-selftest` |
 | `make metal-bench` | The metal-only revision's testbench on its patched RTL, every run checked against `.results_metal.hex` (in CI) |
 | `make metal-cases` | Writes the `metal_last_move` case set and the `.results_metal.hex` of every case set from the model patched with `eco/metal_model.patch` |
 | `make unit-regions` | Each unit's cells against its floorplan region on the final database or `ODB` |
