@@ -81,3 +81,66 @@ move tap into ``spare_61_nor0``, which drives five loads in five islands at
 flop at the compare and sets LAST_MOVE one cycle later (be6cde1). ``make
 metal-bench`` passes 11 of 11 runs with it, and the mutant patch fails 5 of
 11.
+
+Release build, stages keyed as at be6cde1
+-----------------------------------------
+
+The second build started from the first one's routed base, since every key
+up to the route stage was unchanged, and ran the post-route stage with both
+fixes. It needed one repair round, whose incremental route took four rounds
+to clear DRT-1231 at pins beside the moved cells, and ended with no miss in
+71.7 minutes. The clock fix upsized the one buffer:
+
+::
+
+   finish: clock buffer clkbuf_0_u_interp.g_delay\[0\].line_clk_clone4 upsized from
+           BUFx12f_ASAP7_75t_L to BUFx24_ASAP7_75t_L, its loads from 68.3 to 61.1 ps
+   finish: setup misses 0, hold below 8 ps 0, slew misses 0, capacitance misses 0,
+           clock buffers with loads over 57 ps 0
+   SIGNOFF PASS rusizi_bpr: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The 68.3 and 61.1 ps are the repair session's figures, with the edited net
+estimated from placement. After the route, check-clocks read the worst clock
+pin at 49.7 ps at SS, at an SRAM clock driver.
+
+============================== ===================== ======================
+Figure (base)                  First build, 783319e  Release build, be6cde1
+============================== ===================== ======================
+Sign-off                       FAIL (slack)          PASS, 27 checks
+Setup, SS, registers           +15.6 ps              +15.8 ps
+Outputs, SS / TT / FF          +20.0 / +116.9 /      +20.5 / +117.2 /
+                               +171.2 ps             +171.4 ps
+Functional outputs, SS         not read              +140.5 ps (``fill_tready``)
+Hold, SS / TT / FF             -31.2 / -32.0 /       +26.5 / +20.9 / +8.3 ps
+                               -31.5 ps
+Worst input hold, FF           -31.5 ps              +15.5 ps (``job_data[71]``)
+Clock-path slew, SS            66.4 ps               49.7 ps
+Register skew, SS / FF         133.5 ps / not read   133.2 / 90.7 ps
+Port skew, SS / FF             36.6 ps / not read    36.5 / 23.7 ps
+SRAM lead, SS / FF             130.2 / 72.9 ps       130.1 / 72.9 ps
+Compare and select, SS         not run               156.8 ps
+IR drop, VDD / VSS             1.05% / not read      1.05 / 0.69%
+Placed cells                   85,694                85,906
+Utilization                    57.8%                 57.8%
+============================== ===================== ======================
+
+The base's own checks all passed: check-clocks, check-cells (1,136 spares in
+71 islands, 147.0 um2, SLVT 17.2%), the scan shift through nine chains, the
+reset simulation, the step turnaround (16 cycles, 1 at a pass boundary) and
+ECO readiness.
+
+Register skew stays at 133 ps at SS, against the plan's aim of 70 ps, and
+its cause was not traced. The flow's tree and global-route stages still read
+the inputs' hold at the slow corner against the fast corner's mean, and the
+tree stage inserted 3,551 hold buffers on that view. Neither was changed
+here, because either would mean laying the block out again from the
+floorplan.
+
+The ECO revision was built on this base with no post-route miss (123 cells
+added, 46 removed, 0 repair rounds). The metal-only stage, with the move
+registered, took 56 spares (one of them the move register, ``spare_62_flop0``)
+and routed 91 nets with every other net fixed. Its hold check found the move
+register's input 8.9 ps short of hold and wired ``spare_62_delay0``
+(HB1xp67) in front of it. The ECO revision's sign-off and the rest of the
+metal-only stage were still running when this record was written, so neither
+revision's sign-off, release bars, own checks or views are recorded here.

@@ -58,3 +58,7 @@ grt_sdc_order,grt,-24.1,-166.1,-16.6,0,,,"3a2c114's global route stage (SDC read
 repair_estimate,finish,14.1,0,12.0,,0,,"5f35ab9's repair step (estimate edited nets) on release 1.2's routed database, 4 threads: SRAM inputs under 14 ps within 0.15 ps of the routed result, worst SRAM input hold 12.0 ps (8.2 before); on a database needing a -148.4 ps setup repair the step stopped with GRT-0703 (runs/spares_first.rst)"
 views_ports,views,,,,,,,"1e7c54b's views check on release 1.2's base with the new constraints, 4 threads: 24 passed, every port within 0.0006 ps of sign-off, models within 0.003 ps at inputs and 1.06 ps at outputs; views-selftest 10 bad inputs rejected (runs/spares_first.rst)"
 spares_base_dev,signoff,5.3,0,10.0,0,0,11478,"Development build of the base with spares and clones (aabf82a to ce90cb9, 6 and 8 threads): signoff --only timing,equiv,structure,placement,grid,routing,macros,ir all 15 pass; setup SS +5.3 ps (input job_data[65]), outputs +50.4 ps; hold FF 10.0 ps; skew 110.1 / 73.5 ps; slew 56.3 ps; SRAM lead 122.9 / 68.4 ps; IR 1.06 / 0.78% (runs/spares_first.rst)"
+release13_first_base,signoff,15.6,0,-31.5,0,0,11382,"Release 1.3 first build of 783319e, make -j2 release THREADS=8 in a fresh clone: base SIGNOFF FAIL on slack only, 53 job_data inputs 31 ps short of hold at every corner; check-clocks slew 66.4 ps at clkbuf_2_0_0_u_interp.g_delay[0].line_clk_clone4/A at SS; outputs +20.0 ps SS (runs/release_1_3_builds.rst)"
+finish_input_view,finish,,,-31.5,,,,"5643a9a's input delays counted from the register at the mean, on the first build's final database: job_data[71] hold -31.52 ps fast (sign-off -31.52), -45.5 ps slow (sign-off -31.2); without it the slow corner read -195.0 ps (runs/release_1_3_builds.rst)"
+metal_dev_fixed,metal,-5.7,,12.9,,0,,"Metal-only stage on the first build's ECO revision with the nets fixed (5029908): 58 spares, 88 nets routed again (+510.9 um), no untouched or clock net moved, layers M2 to M6 and V1 to V5; new logic setup -5.7 ps at SS, compare 34.8 ps over the bar; move registered in be6cde1 (runs/release_1_3_builds.rst)"
+release13_base,signoff,15.8,0,8.3,0,0,11397,"Release 1.3 build, stages keyed as at be6cde1, make -j2 release THREADS=8 in a fresh clone: base SIGNOFF PASS (27); outputs +20.5 / +117.2 / +171.4 ps SS/TT/FF; hold +26.5 / +20.9 / +8.3 ps; slew 49.7 ps SS; skew 133.2 / 90.7 ps; port skew 36.5 ps; compare 156.8 ps; IR 1.05 / 0.69% (runs/release_1_3_builds.rst)"

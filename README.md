@@ -28,24 +28,24 @@ the hand-off sheet, or names the plan where a margin is the plan's.
 | Target | Hand-off sheet or plan | Base `rusizi_bpr` | ECO `rusizi_bpr_eco` | Metal-only `rusizi_bpr_metal` | Commit, run |
 |---|---|---|---|---|---|
 | Samples per cycle | planned 16, accepted 8 to 16 | 8 | 8 | 8 | e586388, `runs/sizing.rst` |
-| Cells at synthesis | about 50,000 planned, corrected to about 77,000 after trial synthesis; at most 100,000 | 76,537 | ECO_CELLS | METAL_CELLS | be6cde1, `runs/release_1_3_builds.rst` |
+| Cells at synthesis | about 50,000 planned, corrected to about 77,000 after trial synthesis; at most 100,000 | 76,537 | ECO synthesis done | metal synthesis done | be6cde1, `runs/release_1_3_builds.rst` |
 | Cycles per block, pass cap 4 | about 5,000 at S = 8 | 4,786 | 4,786 | 4,786 | be6cde1, sign-off bench |
-| Step turnaround | within 18 cycles | 16 (1 at a pass boundary) | ECO_TURN | METAL_TURN | be6cde1, `make turnaround` |
-| Core clock, SS, `func` (estimate) | 1.188 GHz (842 ps) | setup +15.8 ps at registers, +20.5 ps at outputs (`scan_out[7]`; functional outputs +140.5 ps at `fill_tready`), TNS 0 | ECO_SETUP | METAL_SETUP | be6cde1, `runs/release_1_3_builds.rst` |
-| Output setup against the registers' mean, TT and FF | met at every corner | +117.2 and +171.4 ps (`scan_out[7]`) | ECO_OUT | METAL_OUT | as above |
-| Hold, SS, TT and FF, both modes (estimate) | met at SS and FF; the plan keeps 6 ps at FF | +26.5, +20.9, +8.3 ps | ECO_HOLD | METAL_HOLD | as above |
-| Clock-path slew, every tree pin | at most 60 ps at every corner and mode (the plan's limit) | 49.7 ps SS, 37.4 ps FF | ECO_SLEW | METAL_SLEW | as above, `make check-clocks` |
-| Port skew | within 42.1 ps of the port registers' mean | 36.5 ps SS, 23.7 ps FF | ECO_PORT | METAL_PORT | as above |
-| Register skew (check-clocks) | none set; the plan aims at 70 ps at SS | 133.2 ps SS, 90.7 ps FF, over the aim | ECO_SKEW | METAL_SKEW | as above |
-| SRAM branch lead | at least 50 ps at FF and at most 200 ps at SS (the plan's clock section) | 130.1 ps SS, 72.9 ps FF | ECO_LEAD | METAL_LEAD | as above |
-| Static IR drop (estimate) | within 2% per rail, counting 3 mW per SRAM | VDD 1.05%, VSS 0.69% | ECO_IR | METAL_IR | as above; `runs/ir_grid.rst` |
-| Power at the workload (estimate) | none set | 122.61 mW | ECO_POWER | METAL_POWER | as above |
-| DRC, LVS, routing | clean | no marker | ECO_DRC | METAL_DRC | as above |
-| Compare and select slack, SS | in one cycle; the plan keeps 126 ps (15%) | 156.8 ps | ECO_COMPARE | METAL_COMPARE | as above, `make eco-ready` |
-| ECO size | at most 400 instances added or moved | - | ECO_SIZE | no cell added, removed, moved or resized; METAL_SPARES | as above |
-| Spare cells | the plan's section "Spare cells and the metal-only revision" | 1,136 in 71 islands, 147.0 um2 | the same | METAL_LEFT | as above, `make check-cells` |
-| SLVT share | at most 32% of cells | 17.2% (14,797 cells) | ECO_SLVT | the same as ECO | as above, `make check-cells` |
-| Utilization | 56% starting utilization | 57.8% routed | ECO_UTIL | the same as ECO | as above |
+| Step turnaround | within 18 cycles | 16 (1 at a pass boundary) | not yet run | not yet run | be6cde1, `make turnaround` |
+| Core clock, SS, `func` (estimate) | 1.188 GHz (842 ps) | setup +15.8 ps at registers, +20.5 ps at outputs (`scan_out[7]`; functional outputs +140.5 ps at `fill_tready`), TNS 0 | sign-off running when this was written | stage running when this was written | be6cde1, `runs/release_1_3_builds.rst` |
+| Output setup against the registers' mean, TT and FF | met at every corner | +117.2 and +171.4 ps (`scan_out[7]`) | sign-off running when this was written | stage running when this was written | as above |
+| Hold, SS, TT and FF, both modes (estimate) | met at SS and FF; the plan keeps 6 ps at FF | +26.5, +20.9, +8.3 ps | sign-off running when this was written | stage running when this was written | as above |
+| Clock-path slew, every tree pin | at most 60 ps at every corner and mode (the plan's limit) | 49.7 ps SS, 37.4 ps FF | sign-off running when this was written | stage running when this was written | as above, `make check-clocks` |
+| Port skew | within 42.1 ps of the port registers' mean | 36.5 ps SS, 23.7 ps FF | sign-off running when this was written | stage running when this was written | as above |
+| Register skew (check-clocks) | none set; the plan aims at 70 ps at SS | 133.2 ps SS, 90.7 ps FF, over the aim | sign-off running when this was written | stage running when this was written | as above |
+| SRAM branch lead | at least 50 ps at FF and at most 200 ps at SS (the plan's clock section) | 130.1 ps SS, 72.9 ps FF | sign-off running when this was written | stage running when this was written | as above |
+| Static IR drop (estimate) | within 2% per rail, counting 3 mW per SRAM | VDD 1.05%, VSS 0.69% | sign-off running when this was written | stage running when this was written | as above; `runs/ir_grid.rst` |
+| Power at the workload (estimate) | none set | 122.61 mW | sign-off running when this was written | stage running when this was written | as above |
+| DRC, LVS, routing | clean | no marker | sign-off running when this was written | stage running when this was written | as above |
+| Compare and select slack, SS | in one cycle; the plan keeps 126 ps (15%) | 156.8 ps | sign-off running when this was written | stage running when this was written | as above, `make eco-ready` |
+| ECO size | at most 400 instances added or moved | - | 123 added, 46 removed (the ECO stage's log) | no cell added, removed, moved or resized; 56 spares taken by the mapping and one spare delay cell by the hold repair | as above |
+| Spare cells | the plan's section "Spare cells and the metal-only revision" | 1,136 in 71 islands, 147.0 um2 | the same | 57 of the 994 spare gates taken (tie cells not counted) | as above, `make check-cells` |
+| SLVT share | at most 32% of cells | 17.2% (14,797 cells) | sign-off running when this was written | the same as ECO | as above, `make check-cells` |
+| Utilization | 56% starting utilization | 57.8% routed | sign-off running when this was written | the same as ECO | as above |
 | Outline | rectangular, 1.3:1, fixed at RTL freeze | die 204.39 x 265.68 um (ratio 1.300) | the same | the same | be6cde1, sign-off goal `die_area_um2` |
 
 The run table `runs/runs.csv` lists every run that decided something, with
@@ -63,7 +63,13 @@ home folder built the base to GDS. It gave SIGNOFF PASS for `rusizi_bpr`
 (27 checks, recorded in `runs/signoff.csv`) and passed every own check of the
 base: check-clocks, check-cells, scan shift through all nine chains, the
 four-state reset simulation, the step turnaround and ECO readiness.
-RELEASE_PROGRESS The records of this build and of the first one, which failed
+It also passed `signoff run --release` on the base (28 checks). When this
+was written, the ECO revision was built on that base (123 cells added, 46
+removed, no post-route miss) and its sign-off was running, and the metal-only
+stage had mapped `LAST_MOVE` onto 56 spares, routed them with every other
+net fixed and was repairing one hold miss with a spare delay cell. Neither
+revision is signed off on the new base, and their views, release bars and own
+checks have not run. The records of this build and of the first one, which failed
 hold at 53 inputs and clock slew at two pins and led to the two post-route
 fixes (5643a9a, 485e9d2), are in `runs/release_1_3_builds.rst`.
 
