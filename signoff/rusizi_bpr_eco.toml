@@ -21,12 +21,12 @@ except = [
   # The six flops of the incumbent's code length join the winner register's clock leaves
   "u_cost.best_bits[0]$_DFF_P_", "u_cost.best_bits[1]$_DFF_P_", "u_cost.best_bits[2]$_DFF_P_", "u_cost.best_bits[3]$_DFF_P_", "u_cost.best_bits[4]$_DFF_P_", "u_cost.best_bits[5]$_DFF_P_",
   # The cells of the old take condition, which drove only the winner gate's enable, are removed
-  "_133834_", "_133835_", "_133836_", "_133837_", "_133838_", "_133839_", "_133840_", "_133841_",
-  "_133842_", "_133843_", "_133844_", "_133845_", "_133846_", "_133847_", "_133848_", "_133849_",
-  "_133850_", "_133851_", "_133852_", "_133853_", "_133854_", "_133855_", "_133856_", "_133857_",
-  "_133858_", "_133859_", "_133860_", "_133861_", "_133862_", "_133863_", "_133864_", "_133866_",
-  "_133867_", "_133868_", "_133869_", "_133870_", "_133871_", "_133872_", "_133873_", "_133874_",
-  "_133875_", "_133876_", "_133877_"
+  "_132356_", "_132357_", "_132358_", "_132359_", "_132361_", "_132362_", "_132363_", "_132364_",
+  "_132365_", "_132366_", "_132367_", "_132368_", "_132369_", "_132370_", "_132371_", "_132372_",
+  "_132373_", "_132374_", "_132375_", "_132376_", "_132377_", "_132378_", "_132379_", "_132380_",
+  "_132381_", "_132382_", "_132383_", "_132384_", "_132385_", "_132386_", "_132387_", "_132388_",
+  "_132389_", "_132390_", "_132391_", "_132392_", "_132393_", "_132394_", "_132395_", "_132396_",
+  "_132397_", "_132398_", "_132399_", "_132400_", "_132401_", "_132402_",
 ]
 reason = "the ECO revision changes only the running best's compare and select, on the signed-off base: it adds the six best_bits flops on the winner leaves and replaces the take condition's cells"
 
