@@ -144,3 +144,15 @@ register's input 8.9 ps short of hold and wired ``spare_62_delay0``
 (HB1xp67) in front of it. The ECO revision's sign-off and the rest of the
 metal-only stage were still running when this record was written, so neither
 revision's sign-off, release bars, own checks or views are recorded here.
+
+The ECO revision's sign-off failed frozen, because its exception list named
+release 1.2's removed cells (``_133834_`` and on), which the new netlist
+numbers differently. With the 46 cells that the ECO stage removed from this
+base listed (94895b8), ``signoff run --only frozen`` passed 11 of 11 items.
+Every other group of that sign-off that had ended by then passed: placement,
+size, grid, structure, design, macros, parasitics, electrical, bench,
+corners, slack (36 of 36), crossings, equiv, coverage, LVS, power,
+constrained, exceptions, clocks, SDC, RTL, routing, gate simulation and IR
+drop. DRC, mutants and the goals had not ended. The metal-only stage met hold
+at every new endpoint after two repair rounds with spare delay cells and
+wrote its final database; its report and sign-off had not run.

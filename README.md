@@ -63,13 +63,17 @@ home folder built the base to GDS. It gave SIGNOFF PASS for `rusizi_bpr`
 (27 checks, recorded in `runs/signoff.csv`) and passed every own check of the
 base: check-clocks, check-cells, scan shift through all nine chains, the
 four-state reset simulation, the step turnaround and ECO readiness.
-It also passed `signoff run --release` on the base (28 checks). When this
-was written, the ECO revision was built on that base (123 cells added, 46
-removed, no post-route miss) and its sign-off was running, and the metal-only
-stage had mapped `LAST_MOVE` onto 56 spares, routed them with every other
-net fixed and was repairing one hold miss with a spare delay cell. Neither
-revision is signed off on the new base, and their views, release bars and own
-checks have not run. The records of this build and of the first one, which failed
+It also passed `signoff run --release` on the base (28 checks). The ECO
+revision was built on that base (123 cells added, 46 removed, no post-route
+miss). Its sign-off failed the frozen check only because the exception list
+named release 1.2's cells; with the list brought to the 46 cells removed from
+this base (94895b8), `signoff run --only frozen` passes, and every other group
+that had finished when this was written passed, slack included (DRC, mutants
+and the goals were still running). The metal-only stage mapped `LAST_MOVE`
+onto 56 spares, routed them with every other net fixed and met hold at every
+new endpoint after two repairs with spare delay cells; its report and
+sign-off had not run. Neither revision is signed off on the new base, and
+their views, release bars and own checks have not run. The records of this build and of the first one, which failed
 hold at 53 inputs and clock slew at two pins and led to the two post-route
 fixes (5643a9a, 485e9d2), are in `runs/release_1_3_builds.rst`.
 
